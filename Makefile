@@ -4,6 +4,7 @@
 DESIGN       := bantry_vsu
 BUILD        := build/$(DESIGN)
 THREADS      ?= 8
+ROUTE_THREADS ?= 12
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD     ?= openroad
 YOSYS        ?= yosys
@@ -17,7 +18,7 @@ SDC      := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/func.sdc constraints/ports.tcl
 COMMON   := flow/common.tcl
 
-.PHONY: all synth floorplan pdn place cts groute route eco finish views model refmodel test bench early check-floorplan picture picture-routed checks check-views bad-inputs signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts groute route repair eco finish views model refmodel test bench early check-floorplan picture picture-routed checks check-views bad-inputs signoff clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -40,6 +41,7 @@ PLACE_IN     := $(COMMON) flow/place.tcl flow/rules.tcl flow/scan_stitch.tcl flo
 CTS_IN       := $(COMMON) flow/cts.tcl flow/rules.tcl $(FLOW_SDC)
 GROUTE_IN    := $(COMMON) flow/global_route.tcl flow/rules.tcl $(FLOW_SDC)
 ROUTE_IN     := $(COMMON) flow/route_trunks.tcl flow/route_batch.tcl flow/route_recheck.tcl flow/route.tcl flow/trunk_route.tcl flow/rules.tcl scripts/wire_shapes.tcl $(FLOW_SDC)
+REPAIR_IN    := $(COMMON) flow/route_repair.tcl flow/trunk_route.tcl flow/rules.tcl $(FLOW_SDC)
 ECO_IN       := $(COMMON) flow/eco.tcl flow/eco_apply.tcl $(FLOW_SDC)
 FINISH_IN    := $(COMMON) flow/finish.tcl flow/stream_gds.py
 VIEWS_IN     := $(COMMON) flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl flow/rules.tcl scripts/rules_report.tcl scripts/wire_shapes.tcl $(SDC) constraints/ports.tcl
@@ -51,6 +53,7 @@ $(eval $(call stamp,place,$(PLACE_IN)))
 $(eval $(call stamp,cts,$(CTS_IN)))
 $(eval $(call stamp,groute,$(GROUTE_IN)))
 $(eval $(call stamp,route,$(ROUTE_IN)))
+$(eval $(call stamp,repair,$(REPAIR_IN)))
 $(eval $(call stamp,eco,$(ECO_IN)))
 $(eval $(call stamp,finish,$(FINISH_IN)))
 $(eval $(call stamp,views,$(VIEWS_IN)))
@@ -65,6 +68,7 @@ place:     $(BUILD)/4_place.odb
 cts:       $(BUILD)/5_cts.odb
 groute:    $(BUILD)/6_global_route.odb
 route:     $(BUILD)/6_route.odb
+repair:    $(BUILD)/6_repair.odb
 eco:       $(BUILD)/6_eco.odb
 finish:    $(BUILD)/6_final.gds
 
@@ -88,19 +92,27 @@ $(BUILD)/6_global_route.odb: $(BUILD)/5_cts.odb $(BUILD)/groute.hash
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/6_global_route.log flow/global_route.tcl
 
 # Clock trunks first, then two rounds of batches of trunks routed again,
-# each in a session of its own, then the signal nets
+# each in a session of its own, then the signal nets. The detailed routes
+# run at ROUTE_THREADS, pinned like THREADS so that a run can be repeated.
 $(BUILD)/6_route.odb: $(BUILD)/6_global_route.odb $(BUILD)/route.hash
-	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/6_route_trunks.log flow/route_trunks.tcl
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/logs/6_route_trunks.log flow/route_trunks.tcl
 	for batch in $$(cat $(BUILD)/6_route_batches_1.txt); do \
-	  ROUND=1 BATCH=$$batch $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/6_route_batch_1_$$batch.log flow/route_batch.tcl || exit 1; \
+	  ROUND=1 BATCH=$$batch THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/logs/6_route_batch_1_$$batch.log flow/route_batch.tcl || exit 1; \
 	done
-	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/6_route_recheck.log flow/route_recheck.tcl
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/logs/6_route_recheck.log flow/route_recheck.tcl
 	for batch in $$(cat $(BUILD)/6_route_batches_2.txt); do \
-	  ROUND=2 BATCH=$$batch $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/6_route_batch_2_$$batch.log flow/route_batch.tcl || exit 1; \
+	  ROUND=2 BATCH=$$batch THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/logs/6_route_batch_2_$$batch.log flow/route_batch.tcl || exit 1; \
 	done
-	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/6_route.log flow/route.tcl
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/logs/6_route.log flow/route.tcl
 
-$(BUILD)/6_eco.odb: $(BUILD)/6_route.odb $(BUILD)/eco.hash
+# Up to three rounds for signal nets left in violation, each a session
+$(BUILD)/6_repair.odb: $(BUILD)/6_route.odb $(BUILD)/repair.hash
+	for round in 1 2 3; do \
+	  ROUND=$$round THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/logs/6_repair_$$round.log flow/route_repair.tcl || exit 1; \
+	done
+	touch $@
+
+$(BUILD)/6_eco.odb: $(BUILD)/6_repair.odb $(BUILD)/eco.hash
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/6_eco.log flow/eco.tcl
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/6_eco_apply.log flow/eco_apply.tcl
 
@@ -154,12 +166,17 @@ check-floorplan: $(BUILD)/4_place.odb
 picture: $(BUILD)/4_place.odb
 	$(OPENROAD) -exit -no_init -python scripts/layout_picture.py $(BUILD)/4_place.odb runs/layout.png
 
-# Full sign-off of the finished block in both modes, then the project's own
-# checks on the same database; the sign-off figures go to runs/signoff.csv
-signoff: $(BUILD)/6_final.gds views
-	@status=0; \
-	signoff run $(SIGNOFF_CFG) --record --out build/signoff/full || status=1; \
+# Full sign-off of the finished block in both modes, and beside it the
+# views and the project's own checks on the same database; the sign-off
+# figures go to runs/signoff.csv and the command's output to
+# build/signoff/full.log
+signoff: $(BUILD)/6_final.gds
+	@mkdir -p build/signoff; status=0; \
+	signoff run $(SIGNOFF_CFG) --record --out build/signoff/full > build/signoff/full.log 2>&1 & pid=$$!; \
+	$(MAKE) views || status=1; \
 	BUILD=$(BUILD) bash scripts/run_checks.sh $(BUILD)/6_final.odb || status=1; \
+	wait $$pid || status=1; \
+	tail -n 40 build/signoff/full.log; \
 	exit $$status
 
 # The project's own checks, and their bad inputs, on the finished block

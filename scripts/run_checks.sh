@@ -85,10 +85,9 @@ judge() {
 
   if [[ -z $reason ]]; then
     item=${items%% *}
-    printf "PASS %-12s %5d s  %s: %s\n" "$check" "$seconds" "$item" "${texts[$item]}" | tee -a "$summary"
+    printf "PASS %-12s %5d s  %s: %s\n" "$check" "$seconds" "$item" "${texts[$item]}"
   else
-    failed=$((failed + 1))
-    printf "FAIL %-12s %5d s  %s\n" "$check" "$seconds" "$reason" | tee -a "$summary"
+    printf "FAIL %-12s %5d s  %s\n" "$check" "$seconds" "$reason"
   fi
 }
 
@@ -97,8 +96,9 @@ judge() {
 # ----------------------------------------------------------------------------
 # Arguments: name, time limit in s, expected items, needed tools, reports,
 # then -- and the command. Old reports are removed first, so that none is
-# taken for a result of this run.
-check() {
+# taken for a result of this run. The verdict and its detail lines go to
+# standard output.
+run_check() {
   local check=$1 limit=$2 items=$3 tools=$4
   shift 4
   local files=()
@@ -112,8 +112,7 @@ check() {
   local tool
   for tool in $tools; do
     if ! command -v "$tool" > /dev/null; then
-      failed=$((failed + 1))
-      printf "FAIL %-12s %5d s  %s\n" "$check" 0 "tool $tool is not installed" | tee -a "$summary"
+      printf "FAIL %-12s %5d s  %s\n" "$check" 0 "tool $tool is not installed"
       return
     fi
   done
@@ -123,7 +122,38 @@ check() {
   local status=$?
   details=()
   judge "$check" "$status" $((SECONDS - started)) "$limit" "$items" "${files[@]}"
-  printf "%s\n" "${details[@]}" >> "$summary"
+  printf "%s\n" "${details[@]}"
+}
+
+# Every check runs in the background, its verdict in a file of its own
+# that the summary takes in the order of the calls below. A check that
+# leaves no verdict line fails.
+order=()
+check() {
+  local check=$1
+  order+=("$check")
+  rm -f "$logs/$check.verdict"
+  run_check "$@" > "$logs/$check.verdict" 2>&1 &
+}
+
+collect() {
+  local check verdict
+  wait
+  for check in "${order[@]}"; do
+    verdict=$(head -n 1 "$logs/$check.verdict" 2>/dev/null)
+    if [[ $verdict =~ ^PASS\ +$check\  ]]; then
+      echo "$verdict"
+      cat "$logs/$check.verdict" >> "$summary"
+    elif [[ $verdict =~ ^FAIL\ +$check\  ]]; then
+      failed=$((failed + 1))
+      echo "$verdict"
+      cat "$logs/$check.verdict" >> "$summary"
+    else
+      failed=$((failed + 1))
+      printf "FAIL %-12s %5d s  %s\n" "$check" 0 "no verdict, see $logs/$check.verdict" | tee -a "$summary"
+      cat "$logs/$check.verdict" >> "$summary" 2>/dev/null
+    fi
+  done
 }
 
 # ----------------------------------------------------------------------------
@@ -174,9 +204,11 @@ check power 14400 "idle_ratio activity power_full power_idle" "openroad verilato
   "$reports/power_activity.txt" "$reports/power_ratio.txt" -- \
   bash -c 'scripts/power_activity.sh "$1" && scripts/power_ratio.tcl "$1"' power "$database"
 
+collect
+
 echo
 if [[ $failed -gt 0 ]]; then
-  echo "$failed of 8 checks failed on $database, summary in $summary"
+  echo "$failed of ${#order[@]} checks failed on $database, summary in $summary"
   exit 1
 fi
 echo "every check passed on $database, summary in $summary"
