@@ -34,10 +34,14 @@ foreach net $trunks {
   $net clearGuides
 }
 
+# Run 13 reached one violation at the 21st iteration and kept it to the
+# 50th, which cost an hour. The route ends at the 30th iteration, and the
+# repair stage (flow/route_repair.tcl) routes again any net still in
+# violation.
 clear_access_points
 detailed_route \
   -output_drc      $reports/6_route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter 30 \
   -verbose         1
 
 foreach net $trunks {
