@@ -125,12 +125,15 @@ run_check() {
   printf "%s\n" "${details[@]}"
 }
 
-# Every check runs in the background, its verdict in a file of its own
-# that the summary takes in the order of the calls below. A check that
-# leaves no verdict line fails.
+# Every check runs in the background, at most CHECK_JOBS (4) at a time for
+# the memory, its verdict in a file of its own that the summary takes in
+# the order of the calls below. A check that leaves no verdict line fails.
 order=()
 check() {
   local check=$1
+  while [[ $(jobs -rp | wc -l) -ge ${CHECK_JOBS:-4} ]]; do
+    wait -n
+  done
   order+=("$check")
   rm -f "$logs/$check.verdict"
   run_check "$@" > "$logs/$check.verdict" 2>&1 &
