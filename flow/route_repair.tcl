@@ -5,10 +5,10 @@
 # database: round 1 reads 6_route.odb and the signal route's violation
 # report, each later round 6_repair.odb and the report of the round before,
 # and every round leaves its result in 6_repair.odb. With no violation
-# listed the round routes nothing (round 1 copies the routed database). Otherwise every signal net that a violation names loses
-# its wire and is routed again on the routed database, in a session of its
-# own, with the clock trunks held so that their wiring stays as the trunk
-# steps left it. The other routed nets keep their wires; the router may
+# listed the round routes nothing (round 1 copies the routed database).
+# Otherwise every signal net that a violation names loses its wire and is
+# routed again on the routed database, in a session of its own, with the
+# clock trunks held so that their wiring stays as the trunk steps left it. The other routed nets keep their wires; the router may
 # move them only where it needs room. Each round writes its own report,
 # empty or a copy of the one it read when it routed nothing, so that the
 # next round reads it.
@@ -63,11 +63,11 @@ proc violation_sources {file} {
 
 lassign [violation_sources $previous] count names types
 
-# Nets whose pins a round before found without access point
-set extra {}
+# Pins that a round before found without access point, one a line
+set access_pins {}
 if {$round > 1 && [file exists $reports/6_route_repair_[expr {$round - 1}]_access.txt]} {
   set channel [open $reports/6_route_repair_[expr {$round - 1}]_access.txt]
-  set extra [string trim [read $channel]]
+  set access_pins [split [string trim [read $channel]] \n]
   close $channel
 }
 file delete $reports/6_route_repair_${round}_access.txt
@@ -91,6 +91,23 @@ set trunks    [clock_trunk_nets]
 set trunk_set [dict create]
 foreach net $trunks {
   dict set trunk_set $net 1
+}
+
+set extra {}
+foreach pin $access_pins {
+  set cut  [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+  if {$inst eq "NULL"} {
+    error "repair round $round: no instance for pin $pin"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "repair round $round: pin $pin has no net"
+  }
+  lappend extra [[$iterm getNet] getName]
+}
+if {[llength $extra] > 0} {
+  utl::info FLW 74 "Repair round $round: nets of pins without access point before: [join $extra {, }]."
 }
 
 set nets {}
@@ -132,36 +149,13 @@ foreach net $nets {
 utl::info FLW 73 "Repair round $round: [llength $nets] signal nets routed again ([join [lmap net $nets {$net getName}] {, }]), [llength $trunks] trunk nets held."
 
 # The router can stop on a pin of an untouched net that it finds without
-# an access point (DRT-1231). The round then leaves the database alone and
-# names that pin's net, whose wire the next round destroys as well.
+# an access point (DRT-1231). The session then fails, and
+# flow/route_repair_access.sh hands the pin to the next round.
 clear_access_points
-set failed [catch {
-  detailed_route \
-    -output_drc      $output \
-    -droute_end_iter 64 \
-    -verbose         1
-} message]
-if {$failed} {
-  if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-    error "repair round $round: detailed_route failed: $message"
-  }
-  set pin  [string map {\\ {}} $pin]
-  set cut  [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-  if {$inst eq "NULL"} {
-    error "repair round $round: no instance for pin $pin"
-  }
-  set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-  set channel [open $reports/6_route_repair_${round}_access.txt w]
-  puts $channel [lsort -unique [concat $extra [list [$net getName]]]]
-  close $channel
-  file copy -force $previous $output
-  keep_input
-  puts $report "repair round $round: stopped on pin $pin without access point; its net [$net getName] is routed again in the next round"
-  close $report
-  utl::warn FLW 74 "Repair round $round stopped on pin $pin without access point; the next round routes [$net getName] again too."
-  exit
-}
+detailed_route \
+  -output_drc      $output \
+  -droute_end_iter 64 \
+  -verbose         1
 
 foreach net $trunks {
   release_net $net
