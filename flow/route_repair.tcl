@@ -51,7 +51,9 @@ proc violation_sources {file} {
       incr count
       dict incr types [string trim $type]
     } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      foreach source $sources {
+      # Split on blanks only: the names keep their backslashes, as in the
+      # database (net:s2_data\[235\]).
+      foreach source [regexp -all -inline {\S+} $sources] {
         if {[regexp {^net:(.+)$} $source -> name]} {
           lappend nets $name
         }

@@ -13,7 +13,8 @@ build=${BUILD:?BUILD is not set}
 reports=$build/reports
 log=$build/logs/6_repair_$round.log
 
-pins=$(grep -oP '\[ERROR DRT-1231\] Pin \K\S+(?= does not have access point)' "$log" | sed 's/\\//g' | sort -u || true)
+# The names keep their backslashes, as in the database.
+pins=$(grep -oP '\[ERROR DRT-1231\] Pin \K\S+(?= does not have access point)' "$log" | sort -u || true)
 if [[ -z $pins ]]; then
   echo "repair round $round failed without DRT-1231, see $log" >&2
   exit 1
