@@ -321,11 +321,13 @@ comes from the ``shift`` mode of the sign-off (section 5.3).
 8. Hand-off views
 =================
 
-.. |release run| replace:: run 13
+.. |release run| replace:: run 15
 
 ``make views`` writes the hand-off views into ``build/bantry_vsu/views/``,
 and ``make check-views`` reads them back. The released views are
-those written by |release run|, the release run. They are listed below.
+those written by |release run|, the release run, which had not ended when
+these notes were written; until then the views are those of ``make views``
+on run 12's database. They are listed below.
 
 =============================  ========================================================
 File                           Content
@@ -399,7 +401,11 @@ one row height (0.27 um) from a pin of their own net, up to 10.781 um. These
 were wires on M2 to M4, mostly jogs between two M5 tracks and wires inside
 a pin's routing cell. The route stage now routes the trunk nets first, with
 M2 to M4 open only in windows around their own pins (run record *Clock
-trunks on M5 to M7*). In run 13 the trunk steps left one of the 365 trunk nets 0.292 um off, and the last change of the flow passed the rule on that trunk database. No routed database of the changed flow exists yet.
+trunks on M5 to M7*), and holds them while the signal nets route. On the
+routed database of run 14 the rules report passes all three rules (0 of 365
+trunk nets off M5 to M7), but that database keeps 8 router violations and
+has not been signed off; the release run carries the same route to
+sign-off.
 
 The sign-off command does not judge this rule, and the project's rules
 report does. The rules report among the views gives its state in the

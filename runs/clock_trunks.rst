@@ -111,8 +111,9 @@ router rewrites the wire of every net it reads. The signal nets routed with
 
 The route stage (``flow/route_trunks.tcl``, ``flow/route_batch.tcl``,
 ``flow/route_recheck.tcl`` and ``flow/route.tcl``, with the procedures in
-``flow/trunk_route.tcl``) now runs in four steps, each detailed route in a
-session of its own:
+``flow/trunk_route.tcl``) now runs in four steps, followed by the repair
+stage (``flow/route_repair.tcl``), each detailed route in a session of its
+own:
 
 1. The trunk nets route alone, with M2 to M4 open only within 0.14 um of
    a trunk pin.
@@ -124,7 +125,9 @@ session of its own:
    than 0.18 um may share a window, since a wire between them reaches at
    most the gap and a pin's width beyond either pin.
 4. The signal nets route around the held trunks, which are released
-   afterwards.
+   afterwards. This route ends at its 30th iteration (section 7).
+5. The repair stage routes again any signal net still in violation, with
+   the trunks held (section 7).
 
 Both windows lie inside the rule's 0.27 um, with room for the spacing to
 the obstruction. The global route and its repair are a stage of their own
@@ -190,7 +193,99 @@ it in the same script. No figure of them is recorded here, and the timing,
 skew, IR drop and slew of a database with the new trunk routing are not
 yet known.
 
-6. What was not done
+6. Run 14: the signal route on the passing trunk database
+=========================================================
+
+Run 14 is the signal route (``flow/route.tcl`` of commit 840a07d, with the
+router stopped at its 30th iteration and a violation report written each
+iteration) on the trunk database that passed all three rules in section 5,
+that is run 12's global-route database after the trunk steps of commit
+0d7b788. It ran on 6 threads beside other runs, from 04:17 to 07:22 UTC
+(10,892 s with extraction and reports).
+
+The violations after each iteration, from the router's log, were::
+
+   31150 7462 6334 960 617 556 455 399 375 301 174 143 95 90 83 74 70 70
+   28 25 19 15 13 13 13 13 9 9 8 8 8
+
+Eight violations remained, all within 1.5 by 2.5 um at x 14.4 to 15.4 um,
+y 81.3 to 83.7 um, near the west edge: one metal spacing, three shorts
+and four end-of-line entries on M2 and one short on M4, between signal
+nets (``s2_data[204]``, ``s2_data[235]`` and five others) and, for the M4
+short, VSS. No trunk net is among them. The flow's figures on extracted
+parasitics, before the ECO stage, were::
+
+   func   clock slew ss        67.0 ps
+   func   setup WNS ss         11.5 ps
+   func   hold WNS ss          17.4 ps
+   func   hold WNS ff           4.7 ps
+
+The project's rules report and clock skew check, run by hand on the routed
+database (``6_route.odb``, the trunks released) in a folder of their own,
+gave::
+
+   PASS clock_layers   0 of 365 trunk nets leave M5-M7, reaching up to
+        0.000 um from a pin of their own (20205 pin access shapes within
+        0.27 um of a pin)
+   PASS padding        0 of 23966 cells with five or more signal pins lack
+        a free site on a side
+   PASS tracks_M6      0 of 58403 M6 shapes on a reserved track (781
+        tracks, one in 4)
+   PASS tracks_M7      0 of 38807 M7 shapes on a reserved track (521
+        tracks, one in 4)
+   PASS skew_clk_ss            69.6 ps over 9973 registers, arrivals 303.6
+        to 373.2 ps, limit 80 ps
+   PASS port_skew_clk_ss       68.4 ps over 1250 registers
+
+So the trunk rule holds once the signal nets are routed around the held
+trunks, and the register skew at SS fell from run 12's 76.2 ps to 69.6 ps.
+This database is not signed off: it keeps eight router violations and
+had no ECO, fill or sign-off run.
+
+==================================  ============  ============  ========
+Figure                              Run 12        Run 14        Limit
+==================================  ============  ============  ========
+Trunk nets off M5 to M7             295 of 365    0 of 365      0
+Worst reach below M5                10.781 um     0.000 um      0.27 um
+Register skew, SS (own check)       76.2 ps       69.6 ps       80 ps
+Setup WNS at SS, flow, extracted    +4.0 ps       +11.5 ps      0
+Hold WNS at FF, flow, extracted     +6.1 ps       +4.7 ps       0
+Router violations at the end        0             8             0
+Detailed route                      45 it.,       30 it.,       —
+                                    2 h 10 min    about 3 h
+                                    (8 threads)   (6 threads)
+==================================  ============  ============  ========
+
+The setup and hold figures are the flow's, both corners in one session,
+before the ECO stage; they are not sign-off figures. The detailed-route
+time of run 14 was measured with other runs on the machine.
+
+7. The repair stage
+===================
+
+Run 13 held one violation from the 21st to the 50th iteration, and run 14
+held eight from the 28th to the 30th, so further iterations of the full
+route buy little. The signal route now ends at its 30th iteration, and a
+repair stage (``flow/route_repair.tcl``, ``make repair``) takes the signal
+nets that the router's report names, destroys their wires and routes them
+again on the routed database in a session of its own, with the trunks held
+and every other wire in place. It runs up to three rounds, each reading the
+report of the round before. With no violation it only copies the database.
+
+On a test with three signal nets of run 12's routed database, the router
+stopped in its first round with ``[ERROR DRT-1231] Pin
+u_line_cam.g_line\[61\].line\[31\]$_DFF_P_/SI does not have access point``, on a
+net that had not been touched. A failed ``detailed_route`` gives Tcl only the
+message id, so ``flow/route_repair_access.sh`` reads such pins from the
+round's log and hands their nets to the next round; any other failure stops
+the stage. The next round of that test first failed because the pin's name
+had lost its backslashes, which commit 2b0718e fixed. That test was then
+stopped to give its cores to the release run. Run 12's database was routed
+without held trunks, so holding them there raised 102 new end-of-line
+violations in the first round's first iteration; on a database routed
+around held trunks that does not arise.
+
+8. What was not done
 ====================
 
 A picture of the trunk nets alone was not made, because the remaining

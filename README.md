@@ -21,11 +21,21 @@ The sign-off command gives `SIGNOFF PASS` in both modes on run 12, one
 `make signoff` from a clean checkout of commit 9910e9a (27 checks passed,
 `runs/clean_build.rst`), but the block is **not done**. On that database
 the first product rule, clock nets from the root down to the last buffer
-above the leaves on M5 to M7, fails on 295 of 365 trunk nets. The route
-stage now routes the trunk nets before the signal nets
-(`runs/clock_trunks.rst`). Run 13, that route stage on run 12's
-global-route database, left one trunk net 0.292 um off M5 to M7 after its trunk steps (an M2 wire of 0.85 um to a dummy load), and the flow's last change (commit 0d7b788) passed all three rules on that trunk database. Run 13's signal routing had not finished when these records were written, so it has no sign-off figures. Release 1.0, one `make signoff`
-from a clean checkout of the final flow with the views, is not yet run.
+above the leaves on M5 to M7, fails on 295 of 365 trunk nets.
+
+The route stage now routes the trunk nets first and holds them while the
+signal nets route (`runs/clock_trunks.rst`). In run 14, that route on run
+12's global-route database, the rules report passes all three rules on the
+routed database: 0 of 365 trunk nets leave M5 to M7, and the register skew
+at SS is 69.6 ps. That database is not signed off: the router left 8
+violations in one small area, and it had no ECO, fill or sign-off. A
+repair stage (`make repair`) now routes such nets again.
+
+Release 1.0 (run 15), one `make signoff` from a clean checkout with `build/`
+linked to an empty folder, was started on commit 840a07d and carried on
+at the flow's later commits (`runs/release.rst`). It had not reached GDS
+when these records were written, so release 1.0 has no sign-off figures
+yet, and every sign-off figure below is run 12's.
 
 RTL freeze: the RTL is frozen at commit e21532b. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -53,7 +63,8 @@ run (the run table is `runs/index.rst`) and the commit of its inputs.
 | IR drop | within 2.5% per rail | 2.47% (17.3 mV) | 12, 9910e9a |
 | Register skew | within 80 ps | 76.2 ps at SS over 9,973 registers (read on extracted parasitics; run 8's 82.3 ps was read without wires) | 12, 9910e9a, `runs/checks.rst` |
 | Product rules | padding, trunks on M5 to M7, every fourth M6/M7 track free | padding and reserved tracks held; 295 of 365 trunk nets have shapes below M5 beyond one row height of a pin, up to 10.8 um | 12, 9910e9a, `runs/checks.rst` |
-| Product rules, trunks routed first | as above | trunk database after the trunk steps: 1 of 365 trunk nets, 0.292 um; with the last change, 0 of 365 (all three rules pass on the trunks); not yet routed and signed off | 13, ab60ae4 and 66e803b; 0d7b788, `runs/clock_trunks.rst` |
+| Product rules, trunks routed first | as above | trunk database after the trunk steps: 1 of 365 trunk nets, 0.292 um; with the last change, 0 of 365 (all three rules pass on the trunks) | 13, ab60ae4 and 66e803b; 0d7b788, `runs/clock_trunks.rst` |
+| Product rules, routed with the trunks held | as above | all three rules pass on the routed database: 0 of 365 trunk nets off M5 to M7, padding held, no shape on a reserved track; register skew 69.6 ps at SS, 49.1 ps at FF; 8 router violations left, no ECO, fill or sign-off | 14, 0d7b788 trunk steps and 840a07d signal route, `runs/clock_trunks.rst` |
 | Routing, DRC, LVS | clean | every item passed: 0 router violations, the deck on 59 of 294 windows (19 rules that stock blocks break too are not judged), traced LVS | 12, 9910e9a |
 | Sign-off | SIGNOFF PASS at 900 MHz | SIGNOFF PASS, 27 checks passed, both modes | 12, 9910e9a |
 
@@ -84,15 +95,18 @@ Closed:
 
 Open:
 
-- the clock trunk rule on a routed and signed-off database. Run 12 fails
-  it on 295 of 365 trunk nets. The trunk routing of run 13 left one net
-  0.292 um off, and the flow's last change passes the rule on the trunk
-  database, but no routed database of that flow exists yet
-  (`signoff/pending`, `runs/clock_trunks.rst`).
-- release 1.0: one `make signoff` from a clean checkout of the final flow,
-  with the views, the sign-off of both modes and the own checks, then
-  `signoff run --release`. Until then every sign-off figure above is run
-  12's, on a database that breaks the trunk rule.
+- the clock trunk rule on a signed-off database. Run 12 fails it on 295
+  of 365 trunk nets. Run 14 passes it on a routed database that still has
+  8 router violations and no sign-off (`signoff/pending`,
+  `runs/clock_trunks.rst`).
+- release 1.0 (run 15): one `make signoff` from a clean checkout with the
+  views, the sign-off of both modes and the own checks, then `signoff run
+  --release`. It was started and had not reached GDS when these records
+  were written (`runs/release.rst`). Until it ends, every sign-off figure
+  above is run 12's, on a database that breaks the trunk rule.
+- the repair stage has not yet repaired a routed database: its first test
+  was stopped, and its run on run 14's database had not ended when these
+  records were written (`runs/clock_trunks.rst`, section 7).
 - surviving mutants 7, 25 and 105 are explained in `runs/bench.rst`, not
   caught.
 
