@@ -403,9 +403,10 @@ a pin's routing cell. The route stage now routes the trunk nets first, with
 M2 to M4 open only in windows around their own pins (run record *Clock
 trunks on M5 to M7*), and holds them while the signal nets route. On the
 routed database of run 14 the rules report passes all three rules (0 of 365
-trunk nets off M5 to M7), but that database keeps 8 router violations and
-has not been signed off; the release run carries the same route to
-sign-off.
+trunk nets off M5 to M7), but that database, carried through the repair,
+ECO and finish stages, fails sign-off on slew (three nets over 320 ps) and
+on 23 DRC spacing markers at trunk shapes. The release run uses the same
+flow.
 
 The sign-off command does not judge this rule, and the project's rules
 report does. The rules report among the views gives its state in the

@@ -260,6 +260,47 @@ The setup and hold figures are the flow's, both corners in one session,
 before the ECO stage; they are not sign-off figures. The detailed-route
 time of run 14 was measured with other runs on the machine.
 
+6.1 Run 14 carried on to sign-off
+---------------------------------
+
+Run 14's database was then taken through the repair stage of commit
+2b0718e and the ECO and finish stages, by their scripts on 4 threads, and
+``signoff run signoff/bantry_vsu.toml`` (without ``--record``) read the
+result in a folder of its own:
+
+- Repair: one round routed the 7 signal nets of the 8 violations again
+  (VSS left alone), and the router ended with 0 violations after 8
+  iterations (3,319 s). Rounds 2 and 3 found nothing to do.
+- ECO: 43 pins over the slew limit on extracted parasitics; 3 drivers were
+  swapped to SLVT and 18 pins stayed over, since the drivers of the three
+  nets left (``net8577``, ``net7973`` and ``net8209``, fanouts 33, 16 and
+  83) are SLVT buffers already. Setup +11.6 ps at SS, hold +5.8 ps at FF
+  (flow figures).
+- Sign-off: **FAIL**, on two checks:
+
+  - ``electrical``: slew over 320 ps on 18 pins at SS (worst 331.7 ps),
+    15 at TT and 35 at FF (worst 340.7 ps), in both modes, all on the three
+    nets above;
+  - ``drc``: 23 markers in three rules that stock blocks do not break,
+    M3.S.6 (5), M4.S.2 (14) and M5.S.2 (4). Each marker touches a shape of a
+    trunk net (for example ``clknet_0_clk_cam`` and
+    ``clknet_1_1__leaf_clk_cam`` at x 60.7 to 61.5 um, y 85.1 to 85.2 um).
+    The router reported no violation there. The trunks were special nets
+    while the signal nets routed, and the likely cause, not yet confirmed,
+    is that the router does not check these spacings between a special
+    net's shapes and a signal net as it does between two signal nets.
+
+  ``slack`` (36 of 36), ``ir`` (2.47% on VSS, 2.06% on VDD), ``lvs``,
+  ``grid``, ``macros``, ``power``, ``parasitics``, ``corners``, ``bench``,
+  ``coverage`` and ``mutants`` passed.
+
+Both misses come from the new routing, and neither was seen before sign-off.
+The slew limit is met in run 12 with 1.7 ps to spare (318.3 ps), so these
+three nets had little room. The spacing markers need the trunks to be
+checked as ordinary nets once the signal nets are routed. A try of that, a
+detailed route of the repaired database with nothing held, was started but
+had not ended when this record was written.
+
 7. The repair stage
 ===================
 

@@ -27,9 +27,12 @@ The route stage now routes the trunk nets first and holds them while the
 signal nets route (`runs/clock_trunks.rst`). In run 14, that route on run
 12's global-route database, the rules report passes all three rules on the
 routed database: 0 of 365 trunk nets leave M5 to M7, and the register skew
-at SS is 69.6 ps. That database is not signed off: the router left 8
-violations in one small area, and it had no ECO, fill or sign-off. A
-repair stage (`make repair`) now routes such nets again.
+at SS is 69.6 ps. The router left 8 violations, which the new repair stage
+(`make repair`) routed away. Taken on through the ECO and finish stages,
+that database **fails** sign-off on two checks that passed in run 12: slew
+over the 320 ps limit on three long nets (worst 331.7 ps at SS, 340.7 ps at
+FF), and 23 DRC spacing markers on M3 to M5, each at a trunk net's shape.
+Setup and hold pass at every corner.
 
 Release 1.0 (run 15), one `make signoff` from a clean checkout with `build/`
 linked to an empty folder, was started on commit 840a07d and carried on
@@ -64,7 +67,8 @@ run (the run table is `runs/index.rst`) and the commit of its inputs.
 | Register skew | within 80 ps | 76.2 ps at SS over 9,973 registers (read on extracted parasitics; run 8's 82.3 ps was read without wires) | 12, 9910e9a, `runs/checks.rst` |
 | Product rules | padding, trunks on M5 to M7, every fourth M6/M7 track free | padding and reserved tracks held; 295 of 365 trunk nets have shapes below M5 beyond one row height of a pin, up to 10.8 um | 12, 9910e9a, `runs/checks.rst` |
 | Product rules, trunks routed first | as above | trunk database after the trunk steps: 1 of 365 trunk nets, 0.292 um; with the last change, 0 of 365 (all three rules pass on the trunks) | 13, ab60ae4 and 66e803b; 0d7b788, `runs/clock_trunks.rst` |
-| Product rules, routed with the trunks held | as above | all three rules pass on the routed database: 0 of 365 trunk nets off M5 to M7, padding held, no shape on a reserved track; register skew 69.6 ps at SS, 49.1 ps at FF; 8 router violations left, no ECO, fill or sign-off | 14, 0d7b788 trunk steps and 840a07d signal route, `runs/clock_trunks.rst` |
+| Product rules, routed with the trunks held | as above | all three rules pass on the routed database: 0 of 365 trunk nets off M5 to M7, padding held, no shape on a reserved track; register skew 69.6 ps at SS, 49.1 ps at FF | 14, 0d7b788 trunk steps and 840a07d signal route, `runs/clock_trunks.rst` |
+| Sign-off with the trunks routed first | SIGNOFF PASS | FAIL: `electrical` (slew up to 331.7 ps at SS, 340.7 ps at FF, on three nets) and `drc` (23 spacing markers on M3 to M5 at trunk shapes); `slack`, `ir` (2.47%), `lvs` and the rest passed | 14 with the repair stage of 2b0718e, `runs/clock_trunks.rst`, section 6.1 |
 | Routing, DRC, LVS | clean | every item passed: 0 router violations, the deck on 59 of 294 windows (19 rules that stock blocks break too are not judged), traced LVS | 12, 9910e9a |
 | Sign-off | SIGNOFF PASS at 900 MHz | SIGNOFF PASS, 27 checks passed, both modes | 12, 9910e9a |
 
@@ -96,17 +100,15 @@ Closed:
 Open:
 
 - the clock trunk rule on a signed-off database. Run 12 fails it on 295
-  of 365 trunk nets. Run 14 passes it on a routed database that still has
-  8 router violations and no sign-off (`signoff/pending`,
-  `runs/clock_trunks.rst`).
+  of 365 trunk nets. Run 14 passes it on a routed database that fails
+  sign-off on slew (18 pins at SS, three nets) and on 23 DRC spacing
+  markers at trunk shapes (`signoff/pending`, `runs/clock_trunks.rst`,
+  section 6.1).
 - release 1.0 (run 15): one `make signoff` from a clean checkout with the
   views, the sign-off of both modes and the own checks, then `signoff run
   --release`. It was started and had not reached GDS when these records
   were written (`runs/release.rst`). Until it ends, every sign-off figure
   above is run 12's, on a database that breaks the trunk rule.
-- the repair stage has not yet repaired a routed database: its first test
-  was stopped, and its run on run 14's database had not ended when these
-  records were written (`runs/clock_trunks.rst`, section 7).
 - surviving mutants 7, 25 and 105 are explained in `runs/bench.rst`, not
   caught.
 
