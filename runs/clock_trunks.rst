@@ -294,12 +294,21 @@ result in a folder of its own:
   ``grid``, ``macros``, ``power``, ``parasitics``, ``corners``, ``bench``,
   ``coverage`` and ``mutants`` passed.
 
-Both misses come from the new routing, and neither was seen before sign-off.
+The release run (run 15, record *Release 1.0*) repeated this database and
+its sign-off reached the ``routing`` check, which run 14's had not reached
+when this record was written. It fails with 252 rule violations (corner
+spacing, end-of-line keep-out and spacing, metal spacing on M2 to M5), each
+between a clock net and a signal net. The flow's router had listed none of
+them after the repair stage.
+
+These misses come from the new routing, and none was seen before sign-off.
 The slew limit is met in run 12 with 1.7 ps to spare (318.3 ps), so these
-three nets had little room. The spacing markers need the trunks to be
-checked as ordinary nets once the signal nets are routed. A try of that, a
-detailed route of the repaired database with nothing held, was started but
-had not ended when this record was written.
+three nets had little room. The spacing markers and the rule violations
+need the trunks to be checked as ordinary nets once the signal nets are
+routed. A try of that, a detailed route of the repaired database with
+nothing held (which may also move trunk wires, so the rules report must be
+read again after it), was started on run 14's database but had not ended
+when this record was written.
 
 7. The repair stage
 ===================

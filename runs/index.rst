@@ -22,8 +22,8 @@ Run  Commit   Stage  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  R
 11   a82325f  final  —         —         —          0         0    13,551      Second pass on the frozen RTL
 12   9910e9a  final  +14.9     0         +7.4       0         0    13,551      Sign-off build from a clean checkout
 13   66e803b  trunk  —         —         —          —         —    —           Clock trunks on M5 to M7
-14   840a07d  route  +11.5     0         +4.7       0         8    —           Clock trunks on M5 to M7
-15   44d7783  route  —         —         —          0         —    —           Release 1.0
+14   840a07d  final  +11.6     0         +10.0      0         0    —           Clock trunks on M5 to M7
+15   77694b2  final  +11.6     0         +10.0      0         0    —           Release 1.0
 ===  =======  =====  ========  ========  =========  ========  ===  ==========  ============================
 
 Area is the cell area with the macros (2,341 um2) and, after placement, the
@@ -32,6 +32,8 @@ taps. From run 8 on, WNS, TNS and hold are the sign-off command's figures
 reached the trunk steps of the route stage on run 12's global-route
 database and was still routing the signal nets when its record was
 written. Run 14 is the signal route on the trunk database of commit
-0d7b788, with the flow's figures before the ECO stage (the rules report
-passes on it, and 8 router violations remain). Run 15, the release run,
-was still in its signal route when the records were written. The records are in this folder under the titles named.
+0d7b788, carried through the repair, ECO and finish stages to a sign-off
+run that fails on slew and on DRC spacing at trunk shapes; its DRC column
+counts router violations after the repair stage. Run 15, the release run,
+repeated run 14 from a clean checkout, with the same sign-off slacks; its
+sign-off is in the record *Release 1.0*. The records are in this folder under the titles named.

@@ -29,16 +29,23 @@ signal nets route (`runs/clock_trunks.rst`). In run 14, that route on run
 routed database: 0 of 365 trunk nets leave M5 to M7, and the register skew
 at SS is 69.6 ps. The router left 8 violations, which the new repair stage
 (`make repair`) routed away. Taken on through the ECO and finish stages,
-that database **fails** sign-off on two checks that passed in run 12: slew
+that database **fails** sign-off on checks that passed in run 12: slew
 over the 320 ps limit on three long nets (worst 331.7 ps at SS, 340.7 ps at
-FF), and 23 DRC spacing markers on M3 to M5, each at a trunk net's shape.
-Setup and hold pass at every corner.
+FF), 23 DRC spacing markers on M3 to M5, and in the release run 252 router
+rule violations, every one of them between a trunk net and a signal net.
+The trunks were held as special nets while the signal nets routed, and
+the flow's router reported none of these after the repair stage. Setup and hold pass at
+every corner.
 
-Release 1.0 (run 15), one `make signoff` from a clean checkout with `build/`
-linked to an empty folder, was started on commit 840a07d and carried on
-at the flow's later commits (`runs/release.rst`). It had not reached GDS
-when these records were written, so release 1.0 has no sign-off figures
-yet, and every sign-off figure below is run 12's.
+Release 1.0 (run 15) is `make` from a clean checkout with `build/` linked
+to an empty folder, started on commit 840a07d and carried on at commits
+44d7783 and 77694b2, whose changes touched no stage already built
+(`runs/release.rst`). It repeated run 14 figure for figure, wrote the GDS
+and the hand-off views, and its rules report passes all three rules. Its
+sign-off **fails** on `electrical`, `drc` and `routing` as above, so
+release 1.0 is **not signed off**. Its sign-off and own checks had not all
+ended when these records were written, and `runs/signoff.csv` is still
+run 12's. The figures of the rows below that name run 12 are run 12's.
 
 RTL freeze: the RTL is frozen at commit e21532b. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -68,7 +75,7 @@ run (the run table is `runs/index.rst`) and the commit of its inputs.
 | Product rules | padding, trunks on M5 to M7, every fourth M6/M7 track free | padding and reserved tracks held; 295 of 365 trunk nets have shapes below M5 beyond one row height of a pin, up to 10.8 um | 12, 9910e9a, `runs/checks.rst` |
 | Product rules, trunks routed first | as above | trunk database after the trunk steps: 1 of 365 trunk nets, 0.292 um; with the last change, 0 of 365 (all three rules pass on the trunks) | 13, ab60ae4 and 66e803b; 0d7b788, `runs/clock_trunks.rst` |
 | Product rules, routed with the trunks held | as above | all three rules pass on the routed database: 0 of 365 trunk nets off M5 to M7, padding held, no shape on a reserved track; register skew 69.6 ps at SS, 49.1 ps at FF | 14, 0d7b788 trunk steps and 840a07d signal route, `runs/clock_trunks.rst` |
-| Sign-off with the trunks routed first | SIGNOFF PASS | FAIL: `electrical` (slew up to 331.7 ps at SS, 340.7 ps at FF, on three nets) and `drc` (23 spacing markers on M3 to M5 at trunk shapes); `slack`, `ir` (2.47%), `lvs` and the rest passed | 14 with the repair stage of 2b0718e, `runs/clock_trunks.rst`, section 6.1 |
+| Sign-off with the trunks routed first | SIGNOFF PASS | FAIL: `electrical` (slew up to 331.7 ps at SS, 340.7 ps at FF, on three nets), `drc` (23 spacing markers on M3 to M5 at trunk shapes) and, in run 15, `routing` (252 rule violations between trunk and signal nets); `slack` passed (setup +11.6 ps at SS, hold +10.0 ps at FF, `func`), `ir` 2.47%, `lvs` and the rest passed | 14 with the repair stage of 2b0718e (`runs/clock_trunks.rst`, section 6.1); 15, 77694b2, the same figures (`runs/release.rst`) |
 | Routing, DRC, LVS | clean | every item passed: 0 router violations, the deck on 59 of 294 windows (19 rules that stock blocks break too are not judged), traced LVS | 12, 9910e9a |
 | Sign-off | SIGNOFF PASS at 900 MHz | SIGNOFF PASS, 27 checks passed, both modes | 12, 9910e9a |
 
@@ -101,14 +108,17 @@ Open:
 
 - the clock trunk rule on a signed-off database. Run 12 fails it on 295
   of 365 trunk nets. Run 14 passes it on a routed database that fails
-  sign-off on slew (18 pins at SS, three nets) and on 23 DRC spacing
-  markers at trunk shapes (`signoff/pending`, `runs/clock_trunks.rst`,
-  section 6.1).
-- release 1.0 (run 15): one `make signoff` from a clean checkout with the
-  views, the sign-off of both modes and the own checks, then `signoff run
-  --release`. It was started and had not reached GDS when these records
-  were written (`runs/release.rst`). Until it ends, every sign-off figure
-  above is run 12's, on a database that breaks the trunk rule.
+  sign-off on slew (18 pins at SS, three nets), on 23 DRC spacing
+  markers and on 252 router rule violations, all at trunk shapes
+  (`signoff/pending`, `runs/clock_trunks.rst`, section 6.1,
+  `runs/release.rst`). The next step is a detailed route of the repaired
+  database with nothing held, so that the router checks the trunks as
+  ordinary nets, and a slew fix for the three nets whose drivers are SLVT
+  already.
+- release 1.0 (run 15) is built but not signed off: its sign-off fails
+  on the three checks above, and its `clocks` and `sdc` checks, the own
+  `scan_shift` and `power` checks and `signoff run --release` had not ended
+  when these records were written (`runs/release.rst`).
 - surviving mutants 7, 25 and 105 are explained in `runs/bench.rst`, not
   caught.
 
