@@ -141,16 +141,20 @@ given these verdicts:
 - outline (133.380 x 200.070 um, 1.5:1), SLVT share 1.2%, register skew
   69.5 ps at SS over 9,973 registers, the four-state reset simulation, and
   the views (11 files, read back): pass;
-- rules: pass, all three rules (0 of 365 trunk nets off M5 to M7).
+- rules: pass, all three rules (0 of 365 trunk nets off M5 to M7);
+- scan shift through all eight chains (1,263 to 1,264 flops each): pass.
 
-SIGNOFF_LINE
+At 10:00 UTC the sign-off was still in its ``clocks`` and ``sdc`` checks
+and had not printed its last line; the own ``power`` check had not ended.
+With three checks failed, the last line can only be ``SIGNOFF FAIL``, or
+``SIGNOFF OPEN`` against the pending rows of a later commit.
 
 4. What was not run
 ===================
 
 When this record was written, the sign-off's ``clocks`` and ``sdc``
-checks, the own checks ``scan_shift`` and ``power``, and ``signoff run
---release`` had not ended; the session's end stops them. ``--record``
+checks, the own ``power`` check and ``signoff run --release`` had not
+ended; the session's end stops them. ``--record``
 writes ``runs/signoff.csv`` only at the end of the run, so that file is
 still run 12's. Release 1.0 is therefore not signed off: three sign-off
 checks fail on this database, and they are listed in ``signoff/pending``.

@@ -12,7 +12,7 @@ block is implemented flat on ASAP7 at 900 MHz as `bantry_vsu`.
 
 ![Routed block](runs/layout_routed.png)
 
-The picture shows M4 to M7 of the routed block of run 12 (`make picture-routed`). The
+The picture shows M4 to M7 of the routed block of run 15, the release run, whose sign-off fails (`make picture-routed`). The
 placed block, with the units in colour, is in `runs/layout.png`.
 
 ## Status
@@ -117,7 +117,7 @@ Open:
   already.
 - release 1.0 (run 15) is built but not signed off: its sign-off fails
   on the three checks above, and its `clocks` and `sdc` checks, the own
-  `scan_shift` and `power` checks and `signoff run --release` had not ended
+  `power` check and `signoff run --release` had not ended
   when these records were written (`runs/release.rst`).
 - surviving mutants 7, 25 and 105 are explained in `runs/bench.rst`, not
   caught.
