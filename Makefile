@@ -41,7 +41,7 @@ PLACE_IN     := $(COMMON) flow/place.tcl flow/rules.tcl flow/scan_stitch.tcl flo
 CTS_IN       := $(COMMON) flow/cts.tcl flow/rules.tcl $(FLOW_SDC)
 GROUTE_IN    := $(COMMON) flow/global_route.tcl flow/rules.tcl $(FLOW_SDC)
 ROUTE_IN     := $(COMMON) flow/route_trunks.tcl flow/route_batch.tcl flow/route_recheck.tcl flow/route.tcl flow/trunk_route.tcl flow/rules.tcl scripts/wire_shapes.tcl $(FLOW_SDC)
-REPAIR_IN    := $(COMMON) flow/route_repair.tcl flow/route_repair_access.sh flow/trunk_route.tcl flow/rules.tcl $(FLOW_SDC)
+REPAIR_IN    := $(COMMON) flow/route_split.tcl flow/route_repair.tcl flow/route_repair_access.sh flow/wire_type.tcl flow/trunk_route.tcl flow/rules.tcl $(FLOW_SDC)
 ECO_IN       := $(COMMON) flow/eco.tcl flow/eco_apply.tcl $(FLOW_SDC)
 FINISH_IN    := $(COMMON) flow/finish.tcl flow/stream_gds.py
 VIEWS_IN     := $(COMMON) flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl flow/rules.tcl scripts/rules_report.tcl scripts/wire_shapes.tcl $(SDC) constraints/ports.tcl
@@ -105,8 +105,10 @@ $(BUILD)/6_route.odb: $(BUILD)/6_global_route.odb $(BUILD)/route.hash
 	done
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/logs/6_route.log flow/route.tcl
 
-# Up to three rounds for signal nets left in violation, each a session
+# The slew split, then up to three rounds for signal nets left in
+# violation, each a session
 $(BUILD)/6_repair.odb: $(BUILD)/6_route.odb $(BUILD)/repair.hash
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/6_split.log flow/route_split.tcl
 	for round in 1 2 3; do \
 	  ROUND=$$round THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/logs/6_repair_$$round.log flow/route_repair.tcl || \
 	    bash flow/route_repair_access.sh $$round || exit 1; \

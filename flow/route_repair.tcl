@@ -1,20 +1,29 @@
 # ============================================================================
 # route_repair.tcl : signal nets left in violation, routed again
 # ============================================================================
-# The repair stage, round by round (env ROUND from 1), on the routed
-# database: round 1 reads 6_route.odb and the signal route's violation
-# report, each later round 6_repair.odb and the report of the round before,
-# and every round leaves its result in 6_repair.odb. With no violation
-# listed the round routes nothing (round 1 copies the routed database).
-# Otherwise every signal net that a violation names loses its wire and is
-# routed again on the routed database, in a session of its own, with the
-# clock trunks held so that their wiring stays as the trunk steps left it. The other routed nets keep their wires; the router may
-# move them only where it needs room. Each round writes its own report,
-# empty or a copy of the one it read when it routed nothing, so that the
-# next round reads it.
+# The repair stage, round by round (env ROUND from 1), after the slew split
+# (flow/route_split.tcl): round 1 reads 6_split.odb and the signal route's
+# violation report, each later round 6_repair.odb and the report of the
+# round before, and every round leaves its result in 6_repair.odb.
+#
+# In every round the clock trunks keep their wires, written as FIXED: the
+# router neither rips up nor moves them, but checks every rule against
+# them as against any routed net. The signal route held them as special
+# nets, whose shapes the router keeps clear of but does not check for
+# end-of-line, corner or parallel-run spacing; in run 15, sign-off found 252
+# such violations between trunk and signal nets that the signal route had
+# not seen. Round 1 therefore always routes: every signal net that a
+# violation names, and both nets of each slew split, lose their wires and
+# are routed again, and the router's check of the whole block with the
+# trunks FIXED finds and mends the rest. A later round routes only if the
+# round before left violations, and otherwise keeps the database. The other
+# routed nets keep their wires; the router moves them only where it needs
+# room. Each round writes its own report, empty or a copy of the one it
+# read when it routed nothing, so that the next round reads it.
 source flow/common.tcl
 source flow/rules.tcl
 source flow/trunk_route.tcl
+source flow/wire_type.tcl
 
 set round $::env(ROUND)
 if {$round == 1} {
@@ -24,12 +33,22 @@ if {$round == 1} {
 }
 set output $reports/6_route_repair_${round}_drc.rpt
 file delete $output
-set input [expr {$round == 1 ? "$build/6_route.odb" : "$build/6_repair.odb"}]
+set input [expr {$round == 1 ? "$build/6_split.odb" : "$build/6_repair.odb"}]
 
-# A round that routes nothing leaves the database as it found it
-proc keep_input {} {
-  if {$::round == 1} {
-    file copy -force $::build/6_route.odb $::build/6_repair.odb
+# Guides in one box around a net's pins, on M1 to M5
+proc box_guides {net margin} {
+  set tech [ord::get_db_tech]
+  set box  [odb::Rect]
+  $box mergeInit
+  foreach iterm [$net getITerms] {
+    $box merge [$iterm getBBox]
+  }
+  set rect [odb::new_Rect [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  $net clearGuides
+  foreach name {M1 M2 M3 M4 M5} {
+    set layer [$tech findLayer $name]
+    odb::dbGuide_create $net $layer $layer $rect 0
   }
 }
 
@@ -65,6 +84,23 @@ proc violation_sources {file} {
 
 lassign [violation_sources $previous] count names types
 
+# Both nets of each slew split: in round 1, and in a round after one that
+# stopped before routing them (flow/route_repair_access.sh hands them on)
+set split_names {}
+if {$round == 1} {
+  set split_file $reports/6_split_nets.txt
+  if {![file exists $split_file]} {
+    error "the slew split's net list $split_file does not exist"
+  }
+} else {
+  set split_file $reports/6_route_repair_[expr {$round - 1}]_pending_split.txt
+}
+if {[file exists $split_file]} {
+  set channel [open $split_file]
+  set split_names [lsearch -all -inline -not [split [read $channel] \n] {}]
+  close $channel
+}
+
 # Pins that a round before found without access point, one a line
 set access_pins {}
 if {$round > 1 && [file exists $reports/6_route_repair_[expr {$round - 1}]_access.txt]} {
@@ -72,17 +108,16 @@ if {$round > 1 && [file exists $reports/6_route_repair_[expr {$round - 1}]_acces
   set access_pins [split [string trim [read $channel]] \n]
   close $channel
 }
-file delete $reports/6_route_repair_${round}_access.txt
+file delete $reports/6_route_repair_${round}_access.txt $reports/6_route_repair_${round}_pending_split.txt
 set report [open $reports/6_route.rpt a]
-if {$count == 0} {
+if {$round > 1 && $count == 0 && [llength $access_pins] == 0 && [llength $split_names] == 0} {
   puts $report "repair round $round: no violation in [file tail $previous], nothing routed again"
   close $report
   close [open $output w]
-  keep_input
   utl::info FLW 70 "Repair round $round: no violation in $previous."
   exit
 }
-utl::info FLW 71 "Repair round $round: $count violations ($types) naming [llength $names] nets."
+utl::info FLW 71 "Repair round $round: $count violations ($types) naming [llength $names] nets, [llength $split_names] nets of slew splits."
 
 load_stage $input
 set block   [ord::get_db_block]
@@ -114,7 +149,7 @@ if {[llength $extra] > 0} {
 
 set nets {}
 set skipped {}
-foreach name [lsort -unique [concat $names $extra]] {
+foreach name [lsort -unique [concat $names $extra $split_names]] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "the violation report names $name, which is not in the routed database"
@@ -125,22 +160,27 @@ foreach name [lsort -unique [concat $names $extra]] {
     lappend nets $net
   }
 }
-if {[llength $nets] == 0} {
+if {[llength $nets] == 0 && $round > 1} {
   puts $report "repair round $round: $count violations name no signal net ([join $skipped {, }]), nothing routed again"
   close $report
   file copy $previous $output
-  keep_input
   utl::warn FLW 72 "Repair round $round: the violations name no signal net ([join $skipped {, }]); left to sign-off."
   exit
 }
 
-# Guides of the global route for the nets routed again, the trunks held
+# Guides of the global route for the nets routed again; the two nets of a
+# slew split, which global route never saw, get a box around their pins on
+# M1 to M5, two microns wider on each side. The trunks need none.
 foreach net [$block getNets] {
   $net clearGuides
 }
 read_guides $build/6_route.guide
+foreach name $split_names {
+  box_guides [$block findNet $name] 2000
+}
 foreach net $trunks {
-  hold_routed_net $net
+  $net clearGuides
+  set_wire_type $net FIXED
 }
 foreach net $nets {
   set wire [$net getWire]
@@ -148,7 +188,7 @@ foreach net $nets {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 73 "Repair round $round: [llength $nets] signal nets routed again ([join [lmap net $nets {$net getName}] {, }]), [llength $trunks] trunk nets held."
+utl::info FLW 73 "Repair round $round: [llength $nets] signal nets routed again ([join [lmap net $nets {$net getName}] {, }]), [llength $trunks] trunk nets FIXED."
 
 # The router can stop on a pin of an untouched net that it finds without
 # an access point (DRT-1231). The session then fails, and
@@ -160,10 +200,10 @@ detailed_route \
   -verbose         1
 
 foreach net $trunks {
-  release_net $net
+  set_wire_type $net ROUTED
 }
 lassign [violation_sources $output] left
-puts $report "repair round $round: $count violations in [file tail $previous], [llength $nets] signal nets routed again, $left violations left ([expr {[clock seconds] - $started}] s)"
+puts $report "repair round $round: $count violations in [file tail $previous], [llength $nets] signal nets routed again ([llength $split_names] of slew splits), trunks FIXED, $left violations left ([expr {[clock seconds] - $started}] s)"
 close $report
 check_antennas -report_file $reports/6_route_repair_${round}_antenna.rpt
 write_db $build/6_repair.odb

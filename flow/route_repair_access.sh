@@ -6,7 +6,9 @@
 # stopped on pins without an access point (DRT-1231), their names go to
 # the round's access file, which the next round reads to route those pins'
 # nets again too; the round's violation report and the database stay as
-# the round found them. Any other failure stops the stage.
+# the round found them, and the nets of the slew splits that the round was
+# to route are handed on to the next round. Any other failure stops the
+# stage.
 set -euo pipefail
 round=$1
 build=${BUILD:?BUILD is not set}
@@ -22,9 +24,14 @@ fi
 
 if [[ $round -eq 1 ]]; then
   previous=$reports/6_route_drc.rpt
-  cp "$build/6_route.odb" "$build/6_repair.odb"
+  split=$reports/6_split_nets.txt
+  cp "$build/6_split.odb" "$build/6_repair.odb"
 else
   previous=$reports/6_route_repair_$((round - 1))_drc.rpt
+  split=$reports/6_route_repair_$((round - 1))_pending_split.txt
+fi
+if [[ -f $split ]]; then
+  cp "$split" "$reports/6_route_repair_${round}_pending_split.txt"
 fi
 {
   if [[ $round -gt 1 && -f $reports/6_route_repair_$((round - 1))_access.txt ]]; then
