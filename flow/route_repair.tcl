@@ -170,7 +170,10 @@ if {[llength $nets] == 0 && $round > 1} {
 
 # Guides of the global route for the nets routed again; the two nets of a
 # slew split, which global route never saw, get a box around their pins on
-# M1 to M5, two microns wider on each side. The trunks need none.
+# M1 to M5, two microns wider on each side. The trunks keep theirs too,
+# though the router does not route them: a FIXED net without guides
+# stopped the router in its first guides-tiles iteration
+# (vector<bool>::_M_fill_insert, the first try of this stage on run 15).
 foreach net [$block getNets] {
   $net clearGuides
 }
@@ -179,7 +182,9 @@ foreach name $split_names {
   box_guides [$block findNet $name] 2000
 }
 foreach net $trunks {
-  $net clearGuides
+  if {[llength [$net getGuides]] == 0} {
+    box_guides $net 2000
+  }
   set_wire_type $net FIXED
 }
 foreach net $nets {
