@@ -35,20 +35,66 @@ set output $reports/6_route_repair_${round}_drc.rpt
 file delete $output
 set input [expr {$round == 1 ? "$build/6_split.odb" : "$build/6_repair.odb"}]
 
-# Guides in one box around a net's pins, on M1 to M5
-proc box_guides {net margin} {
-  set tech [ord::get_db_tech]
-  set box  [odb::Rect]
-  $box mergeInit
+# Guides of a net that global route never saw, in the global router's own
+# form: a via stack on M1 to M5 in the cell (0.57 um square) of each pin,
+# and from the driver to each load an L of strips one cell wide, along the
+# driver's row on M2 and M4 and up the load's column on M3 and M5, with a
+# stack where they meet. One box around all the pins would be simpler, but
+# the router makes a guide's box the area of a worker when it mends
+# violations guide by guide, and the first try of this stage stopped in
+# that step (vector<bool>::_M_fill_insert) with boxes up to 60 um wide.
+proc star_guides {net} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set grid  [$block getGCellGrid]
+  set xs    [$grid getGridX]
+  set ys    [$grid getGridY]
+  set die   [$block getDieArea]
+  lappend xs [$die xMax]
+  lappend ys [$die yMax]
+  set cell {{coordinates value} {
+    expr {max(0, min([llength $coordinates] - 2, [lsearch -integer -sorted -bisect $coordinates $value]))}
+  }}
+  set driver {}
+  set loads  {}
   foreach iterm [$net getITerms] {
-    $box merge [$iterm getBBox]
+    set box [$iterm getBBox]
+    set point [list [apply $cell $xs [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [apply $cell $ys [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {[$iterm isOutputSignal]} {
+      set driver $point
+    } else {
+      lappend loads $point
+    }
   }
-  set rect [odb::new_Rect [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  if {$driver eq "" || [llength $loads] == 0} {
+    error "net [$net getName] has no driver or no load for its guides"
+  }
+  set guides {}
+  # A rectangle of cells, columns c0 to c1 and rows r0 to r1
+  set span {{xs ys c0 r0 c1 r1} {
+    list [lindex $xs [expr {min($c0, $c1)}]] [lindex $ys [expr {min($r0, $r1)}]] \
+      [lindex $xs [expr {max($c0, $c1) + 1}]] [lindex $ys [expr {max($r0, $r1) + 1}]]
+  }}
+  lassign $driver dc dr
+  foreach point [concat [list $driver] $loads] {
+    lassign $point c r
+    set box [apply $span $xs $ys $c $r $c $r]
+    lappend guides [list M1 M2 $box 1] [list M2 M3 $box 0] [list M3 M4 $box 0] [list M4 M5 $box 0] [list M5 M5 $box 0]
+    if {$point eq $driver} {
+      continue
+    }
+    set corner [apply $span $xs $ys $c $dr $c $dr]
+    lappend guides [list M2 M3 $corner 0] [list M3 M4 $corner 0] [list M4 M5 $corner 0]
+    set row    [apply $span $xs $ys $dc $dr $c $dr]
+    set column [apply $span $xs $ys $c $dr $c $r]
+    lappend guides [list M2 M2 $row 0] [list M4 M4 $row 0] [list M3 M3 $column 0] [list M5 M5 $column 0]
+  }
   $net clearGuides
-  foreach name {M1 M2 M3 M4 M5} {
-    set layer [$tech findLayer $name]
-    odb::dbGuide_create $net $layer $layer $rect 0
+  foreach guide [lsort -unique $guides] {
+    lassign $guide layer via_layer box connected
+    set made [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] [odb::new_Rect {*}$box] 0]
+    $made setIsConnectedToTerm $connected
   }
 }
 
@@ -169,21 +215,19 @@ if {[llength $nets] == 0 && $round > 1} {
 }
 
 # Guides of the global route for the nets routed again; the two nets of a
-# slew split, which global route never saw, get a box around their pins on
-# M1 to M5, two microns wider on each side. The trunks keep theirs too,
-# though the router does not route them: a FIXED net without guides
-# stopped the router in its first guides-tiles iteration
-# (vector<bool>::_M_fill_insert, the first try of this stage on run 15).
+# slew split, which global route never saw, get guides of the same form
+# (star_guides). The trunks keep theirs too, though the router does not
+# route them, so that every net the router mends by its guides has some.
 foreach net [$block getNets] {
   $net clearGuides
 }
 read_guides $build/6_route.guide
 foreach name $split_names {
-  box_guides [$block findNet $name] 2000
+  star_guides [$block findNet $name]
 }
 foreach net $trunks {
   if {[llength [$net getGuides]] == 0} {
-    box_guides $net 2000
+    star_guides $net
   }
   set_wire_type $net FIXED
 }
