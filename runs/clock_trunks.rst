@@ -335,7 +335,90 @@ without held trunks, so holding them there raised 102 new end-of-line
 violations in the first round's first iteration; on a database routed
 around held trunks that does not arise.
 
-8. What was not done
+8. Trunks checked as routed nets, and the slew split
+===================================================
+
+8.1 The cause of the spacing misses
+-----------------------------------
+
+Run 15's sign-off found 252 rule violations and 23 DRC markers, each
+between a trunk net and a signal net, where the router had reported none.
+The trunks were special nets while the signal nets routed, and the router
+keeps clear of a special net's shapes without checking end-of-line, corner
+and parallel-run spacing against them. The router also has a mark for
+routed wires that it must not move: a wire whose paths are FIXED. It then
+reads the net as an ordinary routed net, checks every rule against it, and
+never rips it up; with any FIXED net present it also treats its whole run
+as incremental.
+
+``flow/wire_type.tcl`` writes a routed net's wire again with every path
+FIXED, or ROUTED, and compares the new wire's raw stream with the old one
+entry by entry, so that nothing but the type bits of the paths changes.
+It passed on all 365 trunk nets both ways. The bad-input case
+``wire_type_altered`` reads the stream back altered by one unit after a
+writing, and the comparison refuses it (seen failing:
+``FAIL wire_type net clk: the wire written as FIXED differs from the one it
+replaces``).
+
+A test on run 15's repaired database (``6_repair.odb``) wrote the 365
+trunk wires as FIXED, cleared the special marks, read the global route's
+guides for the signal nets and ran one incremental detailed route, 8
+threads. The router found 150 violations in its first iteration and left
+148, 148 and then 0 after its fourth (19.5 min). So the misses were the
+special-net hold, and a route with the trunks FIXED mends them without
+moving a trunk.
+
+8.2 The slew misses
+-------------------
+
+The three nets over the slew limit in runs 14 and 15 are long nets with
+many loads, and the wire sets their slew, not the driver. On run 15's
+extracted parasitics at SS, after the ECO stage's swaps (drivers SLVT):
+
+==============  ======  ==========  =================  =================
+Net             Loads   Driver      Slew at driver     Worst load slew
+==============  ======  ==========  =================  =================
+``net8577``     32      BUFx6f      52 ps              331.7 ps
+``net7973``     15      BUFx5       70 ps              331.0 ps
+``net8209``     82      BUFx10      45 ps              321.3 ps
+==============  ======  ==========  =================  =================
+
+(The driver slews are those of ``report_checks`` through each driver; the
+load slews those of the ECO stage's slew report, with the margin's limit
+of 304 ps.) A stronger driver
+cannot mend that. ``flow/route_split.tcl``, the first step of the repair
+stage, reads the signal route's extracted parasitics, takes every net with
+a pin over 304 ps (the ECO stage's 5% margin below 320 ps) at either
+corner, and cuts its loads into two halves across the axis of their larger
+spread; a buffer of the driver's own cell drives the half farther from the
+driver, from that half's centre. Only the new buffers are legalised, with
+every other cell locked, and the script stops if any other cell moved. On
+run 15's routed database it split exactly these three nets (7 of 15, 16
+of 32 and 41 of 82 loads moved to the new buffers, each buffer within
+0.7 um of its target).
+
+8.3 The repair stage now
+------------------------
+
+The repair stage (``make repair``) runs the slew split, then its rounds.
+In every round the trunk wires are FIXED rather than special. Round 1
+always routes, since the spacing to the trunks shows only in a route with
+them FIXED: the signal nets of the signal route's violation report and
+both nets of each split lose their wires and are routed again, and the
+router checks the whole block. The nets of a split, which global route
+never saw, get guides in the global router's form: a via stack in each
+pin's 0.57 um cell and one-cell strips from the driver to each load.
+
+The first try of this stage on run 15's build (commit 2cf886b) gave the
+split nets one box guide around all their pins and cleared the trunks'
+guides. The router stopped in its first guides-tiles iteration, the
+fourth, with ``vector<bool>::_M_fill_insert`` (std::length_error), at 45
+violations. That iteration makes each guide that meets a violation the area
+of a worker, and the boxes were up to 60 um wide. Commits 2a4cad8 (the
+trunks keep their global-route guides) and 428e316 (guides in the global
+router's form) followed, and run 16 used them.
+
+9. What was not done
 ====================
 
 A picture of the trunk nets alone was not made, because the remaining
