@@ -7,8 +7,9 @@
 # round before, and every round leaves its result in 6_repair.odb.
 #
 # In every round the clock trunks keep their wires, written as FIXED: the
-# router neither rips up nor moves them, but checks every rule against
-# them as against any routed net. The signal route held them as special
+# router reads them as routed nets and checks every rule against them. A
+# FIXED wire is not a promise that the router leaves it alone, so each
+# round counts the trunks whose wires changed (FLW-75). The signal route held them as special
 # nets, whose shapes the router keeps clear of but does not check for
 # end-of-line, corner or parallel-run spacing; in run 15, sign-off found 252
 # such violations between trunk and signal nets that the signal route had
@@ -242,17 +243,40 @@ utl::info FLW 73 "Repair round $round: [llength $nets] signal nets routed again 
 # The router can stop on a pin of an untouched net that it finds without
 # an access point (DRT-1231). The session then fails, and
 # flow/route_repair_access.sh hands the pin to the next round.
+# Each trunk's raw wire stream before the route, to count afterwards the
+# trunks whose wires the router changed despite the FIXED mark. The count
+# is a record; whether the trunks still keep the rule is the rules
+# report's to say, on the final database.
+set trunk_streams [dict create]
+foreach net $trunks {
+  dict set trunk_streams [$net getName] [wire_stream [$net getWire]]
+}
 clear_access_points
 detailed_route \
   -output_drc      $output \
   -droute_end_iter 64 \
   -verbose         1
 
+set changed {}
+foreach net $trunks {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [wire_stream $wire] ne [dict get $trunk_streams [$net getName]]} {
+    lappend changed [$net getName]
+  }
+}
+set listed [join [lrange $changed 0 19] {, }]
+if {[llength $changed] > 20} {
+  append listed ", ..."
+}
+if {[llength $changed] > 0} {
+  set listed " ($listed)"
+}
+utl::info FLW 75 "Repair round $round: [llength $changed] of [llength $trunks] FIXED trunk nets have a wire other than before the route$listed."
 foreach net $trunks {
   set_wire_type $net ROUTED
 }
 lassign [violation_sources $output] left
-puts $report "repair round $round: $count violations in [file tail $previous], [llength $nets] signal nets routed again ([llength $split_names] of slew splits), trunks FIXED, $left violations left ([expr {[clock seconds] - $started}] s)"
+puts $report "repair round $round: $count violations in [file tail $previous], [llength $nets] signal nets routed again ([llength $split_names] of slew splits), trunks FIXED ([llength $changed] of [llength $trunks] changed by the router), $left violations left ([expr {[clock seconds] - $started}] s)"
 close $report
 check_antennas -report_file $reports/6_route_repair_${round}_antenna.rpt
 write_db $build/6_repair.odb

@@ -46,10 +46,11 @@ proc wire_operations {wire} {
 }
 
 # A routed net's wire written again with every path of the given type,
-# FIXED or ROUTED. The router neither rips up nor reroutes a net whose wire
-# is FIXED, but checks every rule against its shapes as against any routed
-# net's, which it does not do for the shapes of a special net. The wire is
-# compared, operation by operation, with the one it replaces.
+# FIXED or ROUTED. The router reads a net whose wire is FIXED as a routed
+# net and checks every rule against its shapes, which it does not do for
+# the shapes of a special net; the mark does not keep the router from
+# changing the wire (flow/route_repair.tcl counts such changes). The wire
+# is compared, operation by operation, with the one it replaces.
 proc set_wire_type {net type} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
