@@ -346,10 +346,10 @@ between a trunk net and a signal net, where the router had reported none.
 The trunks were special nets while the signal nets routed, and the router
 keeps clear of a special net's shapes without checking end-of-line, corner
 and parallel-run spacing against them. The router also has a mark for
-routed wires that it must not move: a wire whose paths are FIXED. It then
-reads the net as an ordinary routed net, checks every rule against it, and
-never rips it up; with any FIXED net present it also treats its whole run
-as incremental.
+routed wires that it is not to rip up: a wire whose paths are FIXED. It
+then reads the net as an ordinary routed net and checks every rule against
+it; with any FIXED net present it also treats its whole run as
+incremental.
 
 ``flow/wire_type.tcl`` writes a routed net's wire again with every path
 FIXED, or ROUTED, and compares the new wire's raw stream with the old one
@@ -365,8 +365,10 @@ trunk wires as FIXED, cleared the special marks, read the global route's
 guides for the signal nets and ran one incremental detailed route, 8
 threads. The router found 150 violations in its first iteration and left
 148, 148 and then 0 after its fourth (19.5 min). So the misses were the
-special-net hold, and a route with the trunks FIXED mends them without
-moving a trunk.
+special-net hold, and a route with the trunks FIXED mends them. That test
+did not compare the trunk wires before and after; from run 17 on, each
+repair round counts the trunk nets whose wires the router changed
+(FLW-75), since a FIXED mark does not bind the router.
 
 8.2 The slew misses
 -------------------
