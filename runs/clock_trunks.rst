@@ -420,6 +420,25 @@ of a worker, and the boxes were up to 60 um wide. Commits 2a4cad8 (the
 trunks keep their global-route guides) and 428e316 (guides in the global
 router's form) followed, and run 16 used them.
 
+8.4 Run 16: the repair stage on run 15's routed database
+---------------------------------------------------------
+
+Run 16 was ``make signoff THREADS=8 ROUTE_THREADS=12`` at commit 428e316 in
+a copy of run 15's build folder, so that the stages up to the signal route
+were taken as built (their inputs' hashes were unchanged) and the run began
+at the repair stage. The slew split gave the same three nets as on run 15
+above. Round 1 routed the violation nets and the split nets with the
+trunks FIXED: the router's first iteration found 1,123 violations and its
+second 231, and it then stopped with DRT-1231 on the pin
+``u_compact_xbar.s3_packed\[189\]$_DFF_P_/SE`` (net ``net12679``), a
+net the round had not touched. ``flow/route_repair_access.sh`` handed that
+pin's net and the split nets to round 2, which routed 14 nets again:
+1,150, 229, 231, 46, 46, 16 and 13 violations after its first seven
+iterations. The fifth iteration was the guides-tiles one in which the first
+try had stopped; it passed. The machine was shut down during round 2's
+eighth iteration, so run 16 has no repaired database, no ECO, finish or
+sign-off result, and no figure of it stands in the tables.
+
 9. What was not done
 ====================
 

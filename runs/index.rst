@@ -6,25 +6,26 @@ Each decisive run of the flow is listed below with the stage it reached and
 its figures. Setup is at the SS corner and hold at the FF corner, both in
 ``func``. A dash marks a figure that the stage does not give.
 
-===  =======  =====  ========  ========  =========  ========  ===  ==========  ============================
-Run  Commit   Stage  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
-===  =======  =====  ========  ========  =========  ========  ===  ==========  ============================
-1    f509daf  synth  —         —         —          —         —    12,465      First synthesis (32 entries)
-2    78e01d3  synth  —         —         —          —         —    11,459      First synthesis (24 entries)
-3    487b7d2  place  +9.1      0         −14.0      —         —    11,633      First placement
-4    6ac0160  cts    −133.5    −109,317  −162.1     —         —    —           First clock tree and its RTL changes
-5    6718770  place  +0.7      0         −14.1      —         —    11,950      First clock tree and its RTL changes
-6    6718770  cts    +9.3      0         +12.2      —         —    12,899      First clock tree and its RTL changes
-7    6718770  route  +6.7      0         +10.1      0         0    12,905      First routing of the full block
-8    92a3819  final  −41.2     −10,020   +0.6       0         0    12,905      First full sign-off run of both modes
-9    dcaeb85  route  +0.4      0         −3.9       0         0    13,259      Second pass on the frozen RTL
-10   83d64a8  final  +14.9     0         +7.4       0         0    13,551      Second pass on the frozen RTL
-11   a82325f  final  —         —         —          0         0    13,551      Second pass on the frozen RTL
-12   9910e9a  final  +14.9     0         +7.4       0         0    13,551      Sign-off build from a clean checkout
-13   66e803b  trunk  —         —         —          —         —    —           Clock trunks on M5 to M7
-14   840a07d  final  +11.6     0         +10.0      0         0    —           Clock trunks on M5 to M7
-15   77694b2  final  +11.6     0         +10.0      0         0    —           Release 1.0
-===  =======  =====  ========  ========  =========  ========  ===  ==========  ============================
+===  =======  ======  ========  ========  =========  ========  ===  ==========  ============================
+Run  Commit   Stage   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
+===  =======  ======  ========  ========  =========  ========  ===  ==========  ============================
+1    f509daf  synth   —         —         —          —         —    12,465      First synthesis (32 entries)
+2    78e01d3  synth   —         —         —          —         —    11,459      First synthesis (24 entries)
+3    487b7d2  place   +9.1      0         −14.0      —         —    11,633      First placement
+4    6ac0160  cts     −133.5    −109,317  −162.1     —         —    —           First clock tree and its RTL changes
+5    6718770  place   +0.7      0         −14.1      —         —    11,950      First clock tree and its RTL changes
+6    6718770  cts     +9.3      0         +12.2      —         —    12,899      First clock tree and its RTL changes
+7    6718770  route   +6.7      0         +10.1      0         0    12,905      First routing of the full block
+8    92a3819  final   −41.2     −10,020   +0.6       0         0    12,905      First full sign-off run of both modes
+9    dcaeb85  route   +0.4      0         −3.9       0         0    13,259      Second pass on the frozen RTL
+10   83d64a8  final   +14.9     0         +7.4       0         0    13,551      Second pass on the frozen RTL
+11   a82325f  final   —         —         —          0         0    13,551      Second pass on the frozen RTL
+12   9910e9a  final   +14.9     0         +7.4       0         0    13,551      Sign-off build from a clean checkout
+13   66e803b  trunk   —         —         —          —         —    —           Clock trunks on M5 to M7
+14   840a07d  final   +11.6     0         +10.0      0         0    —           Clock trunks on M5 to M7
+15   77694b2  final   +11.6     0         +10.0      0         0    —           Release 1.0
+16   428e316  repair  —         —         —          —         —    —           Clock trunks on M5 to M7
+===  =======  ======  ========  ========  =========  ========  ===  ==========  ============================
 
 Area is the cell area with the macros (2,341 um2) and, after placement, the
 taps. From run 8 on, WNS, TNS and hold are the sign-off command's figures
@@ -36,4 +37,7 @@ written. Run 14 is the signal route on the trunk database of commit
 run that fails on slew and on DRC spacing at trunk shapes; its DRC column
 counts router violations after the repair stage. Run 15, the release run,
 repeated run 14 from a clean checkout, with the same sign-off slacks; its
-sign-off is in the record *Release 1.0*. The records are in this folder under the titles named.
+sign-off is in the record *Release 1.0*. Run 16 took run 15's routed
+database through the reworked repair stage (trunks FIXED, the slew split)
+and was cut off by a machine shutdown in its second round; it reached no
+database of its own. The records are in this folder under the titles named.
