@@ -336,7 +336,7 @@ violations in the first round's first iteration; on a database routed
 around held trunks that does not arise.
 
 8. Trunks checked as routed nets, and the slew split
-===================================================
+====================================================
 
 8.1 The cause of the spacing misses
 -----------------------------------
