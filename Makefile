@@ -18,7 +18,7 @@ SDC      := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/func.sdc constraints/ports.tcl
 COMMON   := flow/common.tcl
 
-.PHONY: all synth floorplan pdn place cts groute route repair eco finish views model refmodel test bench early check-floorplan picture picture-routed checks check-views bad-inputs signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts groute route repair eco finish views model refmodel test bench early check-floorplan picture picture-routed checks check-views clock-latency bad-inputs signoff clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -137,6 +137,11 @@ $(VIEWS): $(BUILD)/6_final.gds $(BUILD)/views.hash
 # Every view read back in a fresh session
 check-views: $(BUILD)/6_final.odb
 	BUILD=$(BUILD) scripts/check_views.tcl $(BUILD)/6_final.odb
+
+# Clock insertion latency at the registers for the integration notes, at
+# SS, TT and FF on the views' SPEF (reports/clock_latency_*.txt)
+clock-latency: $(VIEWS)
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/clock_latency.tcl $(BUILD)/6_final.odb $(BUILD)/views/$(DESIGN).spef
 
 # ----------------------------------------------------------------------------
 # Checks
