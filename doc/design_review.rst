@@ -80,17 +80,18 @@ commit cadd361.
 =================================
 
 A reading of the block as handed off at commit fdc0a67 gave five more
-points. The table below gives each with its outcome. In run 13, one of the
-365 trunk nets still left M5 to M7 after the trunk steps, by 0.292 um, and
-the flow's last change passed all three rules on the trunk database, but
-that change has not been routed through to sign-off.
+points, and the release run a sixth (H6). The table below gives each with
+its outcome. In run 17, the release run, all three rules pass on the final
+database, and its sign-off fails on corner spacing between trunk and
+signal shapes (H6).
 
 .. csv-table::
    :header: "Id", "Severity", "Failing case", "Fix, or reason for none", "Covered by", "Status"
    :widths: 4, 7, 30, 26, 24, 9
 
-   "H1", "high", "281 of the 295 trunk nets that break the M5 to M7 rule were put down to the router's pin access, but a reach of up to 1.5 um is several rows, so these are wires on M2 to M4, and 14 nets reach 3 to 11 um.", "Diagnosed by class (jogs between M5 tracks, wires inside a pin's routing cell, local nets). The trunk nets now route before the signal nets with M2 to M4 open only around trunk pins, offenders again in batches with only their own windows, and are held while the signal nets route.", "Rules report on the trunk database of run 13 and on the routed database of run 14, which passes (0 of 365); the signed-off database of the release run is still to come (run record *Clock trunks on M5 to M7*)", "open"
+   "H1", "high", "281 of the 295 trunk nets that break the M5 to M7 rule were put down to the router's pin access, but a reach of up to 1.5 um is several rows, so these are wires on M2 to M4, and 14 nets reach 3 to 11 um.", "Diagnosed by class (jogs between M5 tracks, wires inside a pin's routing cell, local nets). The trunk nets now route before the signal nets with M2 to M4 open only around trunk pins, offenders again in batches with only their own windows; the signal nets then route with the trunks held, and the repair stage routes again with the trunk wires FIXED.", "Rules report on the final database of the release run, run 17: 0 of 365 trunk nets off M5 to M7, all three rules pass (run records *Clock trunks on M5 to M7*, section 8.5, and *Release 1.0*). That database fails sign-off on 33 corner spacing violations and 5 DRC markers at trunk shapes (row H6).", "fixed"
    "H2", "medium", "The flow gave the trunk rule to the global router only and never compared the nets that it routes on M5 to M7 with the rule's net set. Nets into clock gates might be routed as leaf nets.", "Compared: the flow's trace and the report's trace give the same 365 nets, and the 34 nets into clock gates carry M5 and M6 guides. The trunk routing now uses that trace directly.", "Run record *Clock trunks on M5 to M7*, section 2.1", "fixed"
-   "H3", "medium", "Setup +14.9 ps, hold +7.4 ps, skew 78.2 of 80 ps, IR drop 2.47 of 2.5% and slew 318.3 of 320 ps leave little room, and moving the trunks changes latency, skew and the routing of everything else.", "Every figure is read again on the database with the new trunk routing. On run 14's routed database, before the ECO stage: register skew 69.6 ps at SS and 49.1 ps at FF (own check), setup +11.5 ps at SS and hold +4.7 ps at FF (flow, both corners in one session), clock slew 67.0 ps at SS (flow). Carried through repair, ECO and finish, its sign-off gave setup and hold passing at every corner and IR drop 2.47%, but slew over the limit on 18 pins at SS (worst 331.7 ps, 340.7 ps at FF) and 23 DRC spacing markers at trunk shapes: two figures moved past their limits.", "Own skew check and sign-off on run 14 (run record *Clock trunks on M5 to M7*, section 6.1); the release run had not ended", "open"
+   "H3", "medium", "Setup +14.9 ps, hold +7.4 ps, skew 78.2 of 80 ps, IR drop 2.47 of 2.5% and slew 318.3 of 320 ps leave little room, and moving the trunks changes latency, skew and the routing of everything else.", "Every figure is read again on the database with the new trunk routing. Runs 14 and 15 moved slew past its limit (331.7 ps at SS on three long nets); the repair stage's slew split (a buffer drives the far half of the loads of each net over 304 ps) mended it. On run 17's final database: setup +11.7 ps at SS, hold +9.9 ps at FF, register skew 69.6 ps at SS (own check), IR drop 2.47%, worst slew 299.8 ps at SS.", "Sign-off and own checks on run 17 (run record *Release 1.0*)", "fixed"
    "H4", "medium", "The README called the block signed off while a product rule fails on that database.", "The status line now gives the command's verdict and says that the block is not done while the rule is open.", "README", "fixed"
    "H5", "low", "The IR figure is stated against 2 mW per SRAM, but the power check reports 69.8 mW for the ten SRAMs.", "The IR check takes each SRAM at about 6.98 mW, the model's 4.98 mW plus the configured 2 mW, so its figure is 3.5 times the SRAM current the requirements assume. The records and the integration notes say so. No run at 2 mW per SRAM was made.", "Bantry-VSU Integration Notes, section 3.2", "documented"
+   "H6", "high", "Run 17, with the trunks FIXED while the repair stage routed, left 33 corner spacing violations between trunk and signal shapes in the sign-off's routing check, 5 of them also DRC markers (M3.S.6); the flow's router reported none.", "Diagnosed: each pair has a trunk shape on one side, and the likely cause is that the router does not check corner spacing against FIXED shapes (a hypothesis not yet tested). No fix tried yet.", "Sign-off of run 17, ``routing`` and ``drc`` (run record *Release 1.0*, section 4)", "open"

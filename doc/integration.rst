@@ -11,11 +11,17 @@ Bantry-VSU Integration Notes
 
 Bantry-VSU (``bantry_vsu``) is the compressed vector store unit of the server
 core. The chip holds one per core, 96 in all, and all copies are the same hard
-block. The block was signed off flat on ASAP7 at 900 MHz in run 12, a build
-from a clean checkout of commit 9910e9a whose sign-off run ended with SIGNOFF
-PASS in modes ``func`` and ``shift`` (run record *Sign-off build from a clean
-checkout*). One product rule is still open in that build (section 10). Run
-numbers are those of the run table, and each figure below names its run.
+block. Release 1.0 is run 17, a build from a clean checkout (run record
+*Release 1.0*): the three product rules hold on its database, and its
+sign-off fails on one class of corner spacing between clock trunk and
+signal shapes (section 10), so it is **not signed off**. The last build
+signed off flat on ASAP7 at 900 MHz, with SIGNOFF PASS in modes ``func``
+and ``shift``, is run 12, which breaks the trunk rule (run record
+*Sign-off build from a clean checkout*). Run 17 has run 12's floorplan,
+pins and power grid (the same scripts; its outline and floorplan checks
+give the same figures), so the geometry below that names run 12 holds for
+run 17. Run numbers are those of the run table, and each figure below
+names its run.
 
 The main figures of one copy, and of 96 copies where they add, are listed
 below.
@@ -24,7 +30,7 @@ below.
 Figure                     One copy                            96 copies  Run
 =========================  ==================================  =========  ===
 Die                        133.380 x 200.070 um, 26,685 um²    2.562 mm²  12
-Standard cells             77,388 and 3,756 taps, 1.2% SLVT               12
+Standard cells             77,391 and 3,756 taps, 1.2% SLVT               17
 SRAM macros                10 ``fakeregfile_64x64``            960        12
 Utilisation after routing  54.2% of the core                              12
 Full-load power            88.8 mW, of which SRAMs 69.8 mW     8.52 W     12
@@ -194,23 +200,26 @@ run at 10 ns from one tester edge and are timed together (section 7).
 ---------------------
 
 The insertion latency is the mean arrival of the clock at the block's
-registers, measured from the clock pin, as the sign-off timing check
-reports it. The figures are listed below. A figure that no run record holds
-yet is marked *release run*, and will be given by the views of the release
-run (section 8).
+registers, measured from the clock pin, in mode ``func`` without derates,
+on the routed database of run 17 and the SPEF of its views, one timing
+session a corner (``make clock-latency``, ``scripts/clock_latency.tcl``).
+The figures are listed below, with the earliest and latest arrival.
 
-============  =================  ===============  ===============
-Clock         SS                 TT               FF
-============  =================  ===============  ===============
-``clk``       307.5 ps (run 12)  *release run*    *release run*
-``ring_clk``  *release run*      *release run*    *release run*
-============  =================  ===============  ===============
+============  =========  ==========================  ==========================  ==========================
+Clock         Sinks      SS                          TT                          FF
+============  =========  ==========================  ==========================  ==========================
+``clk``       9,973      329.5 ps (303.6 to 373.2)   242.8 ps (222.9 to 279.4)   194.9 ps (177.8 to 226.9)
+              registers
+``clk``       10 SRAMs   390.7 ps (373.6 to 401.9)   293.1 ps (278.5 to 302.8)   238.3 ps (224.8 to 247.4)
+``ring_clk``  135        106.4 ps (102.2 to 116.3)   78.8 ps (75.6 to 85.9)      63.2 ps (60.4 to 68.8)
+              registers
+============  =========  ==========================  ==========================  ==========================
 
-At SS the ``clk`` arrival ranges from 296.1 ps to 372.3 ps over 9,973
-registers, read without derates (run 12, project skew check). The sign-off
-check gave a skew of 78.2 ps and a clock slew of 56.5 ps at TT, and placed
-the registers of port paths within 47.2 ps of the mean, against 5% of the
-period (55.6 ps) (run 12). The ``ring_clk`` skew was 14.8 ps (run 12).
+The register skew of ``clk`` was 69.6 ps at SS and 49.1 ps at FF, and the
+port registers lay within 68.4 ps of each other at SS (run 17, project
+skew check). The ``ring_clk`` skew was 14.1 ps at SS (run 17). The sign-off
+clock check of run 12 gave a skew of 78.2 ps, a clock slew of 56.5 ps at
+TT and a port skew of 47.2 ps against 5% of the period (55.6 ps).
 
 5.3 Port budgets
 ----------------
@@ -249,16 +258,16 @@ the two arrivals moves all budgets by that amount.
 Every port is registered at the boundary except ``dr_ready``, which drives
 the load enable of the 610 drain output flops through a buffer tree and is
 timed against its 500 ps budget (Bantry-VSU Specification, section 9.3). The
-setup and hold slacks of run 12 are listed below.
+sign-off setup and hold slacks of run 17 are listed below.
 
-======  ======  =========  =======
+======  ======  =========  ========
 Mode    Corner  Setup      Hold
-======  ======  =========  =======
-func    SS      +14.9 ps   +9.6 ps
-func    TT      +245.0 ps  +8.3 ps
-func    FF      +317.7 ps  +7.4 ps
-shift   SS      +854.8 ps  +9.6 ps
-======  ======  =========  =======
+======  ======  =========  ========
+func    SS      +11.7 ps   +21.6 ps
+func    TT      +241.5 ps  +14.3 ps
+func    FF      +310.7 ps  +9.9 ps
+shift   SS      +855.0 ps  +21.6 ps
+======  ======  =========  ========
 
 5.4 Drivers and loads
 ---------------------
@@ -266,7 +275,8 @@ shift   SS      +854.8 ps  +9.6 ps
 All inputs, the clocks included, were timed as driven by a
 ``BUFx4_ASAP7_75t_L``, and all outputs as loaded by 4 fF. Each switching
 port has a buffer inside the block, and the worst slew was
-318.3 ps at SS against the Liberty limit of 320 ps (run 12). A weaker driver
+299.8 ps at SS and 311.1 ps at FF against the Liberty limit of 320 ps
+(run 17). A weaker driver
 or a larger load is outside the conditions that the block was signed off in.
 
 6. Resets
@@ -321,13 +331,12 @@ comes from the ``shift`` mode of the sign-off (section 5.3).
 8. Hand-off views
 =================
 
-.. |release run| replace:: run 15
+.. |release run| replace:: run 17
 
 ``make views`` writes the hand-off views into ``build/bantry_vsu/views/``,
 and ``make check-views`` reads them back. The released views are
-those written by |release run|, the release run, which had not ended when
-these notes were written; until then the views are those of ``make views``
-on run 12's database. They are listed below.
+those written by |release run|, the release run, whose view check passed
+(11 views read back). They are listed below.
 
 =============================  ========================================================
 File                           Content
@@ -365,8 +374,8 @@ SRAM timing           ``fakeregfile_64x64`` has typical views only,       Setup 
                       derated by 10% against 5% for the standard cells    the read data time of about 218 ps, the 50 ps
                       to cover SS and FF                                  SRAM hold, and the Liberty models of the views
 SRAM power            The model's power on the workload plus 2 mW per     Full-load power, the SRAM share of 69.8 mW and
-                      instance (section 3.2)                              the IR drop of 2.47% (run 12)
-DRC                   The kit's deck ran on 59 of the die's 294 windows   DRC pass of run 12
+                      instance (section 3.2)                              the IR drop of 2.47% (runs 12, 17)
+DRC                   The kit's deck ran on 59 of the die's 294 windows   DRC result of runs 12 and 17
 Activity              Zero-delay simulation of the workload, so no        Power, idle ratio and IR drop
                       glitch power
 ====================  ==================================================  ===============================================
@@ -391,22 +400,22 @@ The following were not checked by any run:
   obstruction on M6 or M7 covers a reserved track, but it routes nothing),
 - the timing models against flat timing of a top, since no top exists.
 
-10. Open product rule
-=====================
+10. Open sign-off item
+======================
 
 The first product rule routes clock nets from the root down to the last
 buffer above the leaf level on M5 to M7 (Bantry-VSU Specification, section
-8.6). In run 12, 295 of the 365 trunk nets had shapes below M5 farther than
-one row height (0.27 um) from a pin of their own net, up to 10.781 um. These
-were wires on M2 to M4, mostly jogs between two M5 tracks and wires inside
-a pin's routing cell. The route stage now routes the trunk nets first, with
-M2 to M4 open only in windows around their own pins (run record *Clock
-trunks on M5 to M7*), and holds them while the signal nets route. On the
-routed database of run 14 the rules report passes all three rules (0 of 365
-trunk nets off M5 to M7), but that database, carried through the repair,
-ECO and finish stages, fails sign-off on slew (three nets over 320 ps) and
-on 23 DRC spacing markers at trunk shapes. The release run uses the same
-flow.
+8.6). In run 12, the last build with SIGNOFF PASS, 295 of the 365 trunk
+nets had shapes below M5 farther than one row height (0.27 um) from a pin
+of their own net, up to 10.781 um. The route stage now routes the trunk
+nets first, with M2 to M4 open only in windows around their own pins, and
+the repair stage routes again with the trunk wires FIXED (run record
+*Clock trunks on M5 to M7*). On run 17's final database the rules report
+passes all three rules (0 of 365 trunk nets off M5 to M7), and the
+sign-off passes every check but ``routing`` and ``drc``: 33 corner
+spacing violations between trunk and signal shapes, five of them also
+DRC markers (M3.S.6). Release 1.0 is therefore not signed off; the item is
+listed in the README and the pending list with its figures.
 
 The sign-off command does not judge this rule, and the project's rules
 report does. The rules report among the views gives its state in the

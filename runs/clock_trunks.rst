@@ -439,6 +439,47 @@ try had stopped; it passed. The machine was shut down during round 2's
 eighth iteration, so run 16 has no repaired database, no ECO, finish or
 sign-off result, and no figure of it stands in the tables.
 
+8.5 Run 17: the repair stage through to sign-off
+------------------------------------------------
+
+Run 17, the release run (record *Release 1.0*), rebuilt every stage from
+a clean checkout and repeated run 15 up to the signal route and run 16
+through round 1 and the first seven iterations of round 2. Round 2 then
+went on to 0 violations in its 48th iteration, and its router changed
+none of the 365 FIXED trunk wires (FLW-0075: 0 of 365). Round 3 had
+nothing to route. The ECO stage read no slew violation, and sign-off's
+``electrical`` check passed (worst slew 299.8 ps at SS, 311.1 ps at FF).
+
+==========================  ============  ============  ================
+Figure                      Run 12        Run 15        Run 17
+==========================  ============  ============  ================
+Trunk nets off M5 to M7     295 of 365    0 of 365      0 of 365
+Register skew at SS (own)   76.2 ps       69.5 ps       69.6 ps
+Setup, func, SS             +14.9 ps      +11.6 ps      +11.7 ps
+Hold, FF                    +7.4 ps       +10.0 ps      +9.9 ps
+IR drop                     2.47%         2.47%         2.47%
+Worst slew, SS              318.3 ps      331.7 ps      299.8 ps
+Routing check               0             252           33
+DRC markers (judged rules)  0             23            5
+Route and repair time       11,545 s      7,397 s and   4,684 s and
+                                          1,685 s       4,027 s
+==========================  ============  ============  ================
+
+(The setup, hold, IR and slew figures are the sign-off command's, the skew
+the own check's. Run 15's times were taken with other runs on the
+machine.)
+
+The special-net hold's classes are gone: no end-of-line keep-out,
+end-of-line spacing or plain spacing violation is left. What is left is
+one kind, corner spacing, 33 violations with a trunk net on one side (27
+on M3, 3 on M2, 3 on M4), and the five DRC markers (M3.S.6,
+corner-to-corner spacing of 20 nm) lie at five of them, between the M3
+landing of a trunk net's VIA34 and a signal net's M3 wire end or VIA23.
+The repair rounds' router, which saw the trunks FIXED, reported none of
+them. The likely cause is that it does not check corner spacing where one
+shape is FIXED; this is a hypothesis, to be tested by a detailed route
+of the repaired database in which the trunks are not FIXED.
+
 9. What was not done
 ====================
 

@@ -25,6 +25,7 @@ Run  Commit   Stage   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  
 14   840a07d  final   +11.6     0         +10.0      0         0    —           Clock trunks on M5 to M7
 15   77694b2  final   +11.6     0         +10.0      0         0    —           Release 1.0
 16   428e316  repair  —         —         —          —         —    —           Clock trunks on M5 to M7
+17   80cfdf5  final   +11.7     0         +9.9       0         33   —           Release 1.0
 ===  =======  ======  ========  ========  =========  ========  ===  ==========  ============================
 
 Area is the cell area with the macros (2,341 um2) and, after placement, the
@@ -40,4 +41,8 @@ repeated run 14 from a clean checkout, with the same sign-off slacks; its
 sign-off is in the record *Release 1.0*. Run 16 took run 15's routed
 database through the reworked repair stage (trunks FIXED, the slew split)
 and was cut off by a machine shutdown in its second round; it reached no
-database of its own. The records are in this folder under the titles named.
+database of its own. Run 17, the release run of release 1.0, is ``make
+signoff`` from a clean checkout with the reworked repair stage; its DRC
+column counts the sign-off routing check's violations (33 corner spacing
+violations at trunk shapes; the flow's router reported 0 after the repair
+stage). The records are in this folder under the titles named.
