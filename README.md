@@ -12,40 +12,34 @@ block is implemented flat on ASAP7 at 900 MHz as `bantry_vsu`.
 
 ![Routed block](runs/layout_routed.png)
 
-The picture shows M4 to M7 of the routed block of run 15, the release run, whose sign-off fails (`make picture-routed`). The
+The picture shows M4 to M7 of the routed block of run 17, the release run (`make picture-routed`). The
 placed block, with the units in colour, is in `runs/layout.png`.
 
 ## Status
 
-The sign-off command gives `SIGNOFF PASS` in both modes on run 12, one
-`make signoff` from a clean checkout of commit 9910e9a (27 checks passed,
-`runs/clean_build.rst`), but the block is **not done**. On that database
-the first product rule, clock nets from the root down to the last buffer
-above the leaves on M5 to M7, fails on 295 of 365 trunk nets.
+Release 1.0 is run 17: one `make signoff` from a clean checkout with
+`build/` linked to an empty folder, started on commit 7a9a324 and carried
+on at 08d611c and 80cfdf5, whose changes touched no stage already built;
+the sign-off was run again by hand on the same build at commit a3ae930
+after the pending list was brought up to date (`runs/release.rst`). The
+block is **not signed off**: the sign-off command gives `SIGNOFF FAIL` on
+run 17's build (25 checks passed; `routing` and `drc` failed), and so
+does `signoff run --release` on the same build (26 passed with `record`).
 
-The route stage now routes the trunk nets first and holds them while the
-signal nets route (`runs/clock_trunks.rst`). In run 14, that route on run
-12's global-route database, the rules report passes all three rules on the
-routed database: 0 of 365 trunk nets leave M5 to M7, and the register skew
-at SS is 69.6 ps. The router left 8 violations, which the new repair stage
-(`make repair`) routed away. Taken on through the ECO and finish stages,
-that database **fails** sign-off on checks that passed in run 12: slew
-over the 320 ps limit on three long nets (worst 331.7 ps at SS, 340.7 ps at
-FF), 23 DRC spacing markers on M3 to M5, and in the release run 252 router
-rule violations, every one of them between a trunk net and a signal net.
-The trunks were held as special nets while the signal nets routed, and
-the flow's router reported none of these after the repair stage. Setup and hold pass at
-every corner.
+On run 17's database the clock trunk rule holds, with the two other
+product rules (0 of 365 trunk nets leave M5 to M7), and every own check
+passes. The sign-off passes every check but two, which fail on one class,
+corner spacing between a clock trunk net and a signal net: 33 router rule
+violations (`routing`), at five of which the DRC deck also marks M3.S.6
+(`drc`). The repair stage's router, which routed with the trunk
+wires marked FIXED, reported none of them. Setup and hold pass at every
+corner, slew passes (the repair stage's slew split took the three nets
+of runs 14 and 15 under the limit), and IR drop passes. Both failures are
+listed in `signoff/pending` with their figures.
 
-Release 1.0 (run 15) is `make` from a clean checkout with `build/` linked
-to an empty folder, started on commit 840a07d and carried on at commits
-44d7783 and 77694b2, whose changes touched no stage already built
-(`runs/release.rst`). It repeated run 14 figure for figure, wrote the GDS
-and the hand-off views, and its rules report passes all three rules. Its
-sign-off **fails** on `electrical`, `drc` and `routing` as above, so
-release 1.0 is **not signed off**. Its sign-off and own checks had not all
-ended when these records were written, and `runs/signoff.csv` is still
-run 12's. The figures of the rows below that name run 12 are run 12's.
+Run 12 (commit 9910e9a) remains the last `SIGNOFF PASS` in both modes,
+on a database that breaks the trunk rule on 295 of 365 nets
+(`runs/clean_build.rst`).
 
 RTL freeze: the RTL is frozen at commit e21532b. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -55,33 +49,32 @@ run (the run table is `runs/index.rst`) and the commit of its inputs.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps uncertainty | +14.9 ps in `func` at SS, +245 ps at TT, +318 ps at FF; `shift` +855 ps at SS | 12, 9910e9a (run 10 the same) |
-| Hold | no negative slack at any corner | +9.6 ps at SS, +8.3 ps at TT, +7.4 ps at FF, both modes | 12, 9910e9a |
-| Clock slew, port skew | 60 ps at TT; port registers near the mean arrival | 56.5 ps at TT; port skew 47.2 ps (`clocks` check passed) | 12, 9910e9a |
-| Store rate | 100 stores per 100 cycles offered | 100 | 12 (bench), e21532b RTL |
-| Violation latency | at most 6 cycles | 6 | 12 (bench), e21532b RTL |
-| Coverage | 90% of lines and branches | 100% of 405 lines, 100% of 171 branches | bench, e21532b |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%) | 12, e21532b RTL |
-| Gate simulation | bench passes on both netlists | passed, 24 of 24 items | 12, 9910e9a |
-| Cells | about 50,000 placed | 64,919 synthesised; 77,388 and 3,756 taps routed | 12, 9910e9a |
-| Outline | 1.5:1, long side north-south | 133.38 x 200.07 um die, 24,985 um² core | 12, 9910e9a |
-| Utilisation | 46% at the floorplan | 46.9% at the floorplan, 49.1% placed, 54.2% routed | 12, 9910e9a |
-| SLVT share | at most 35% of cells | 1.2% | 12, 9910e9a |
-| Electrical | Liberty slew limit 320 ps, a buffer at each switching port | worst slew 318.3 ps at SS; every port buffered | 12, 9910e9a |
-| Power | full-load power of the workload window | 88.8 mW, of which the SRAMs 69.8 mW and the clock 4.1 mW | 12, 9910e9a |
-| Idle power | at most 15% of full load | 13.7% (2.245 of 16.395 mW of standard cells at SS, extracted wires) | 12, 9910e9a, `runs/checks.rst` |
-| IR drop | within 2.5% per rail | 2.47% (17.3 mV) | 12, 9910e9a |
-| Register skew | within 80 ps | 76.2 ps at SS over 9,973 registers (read on extracted parasitics; run 8's 82.3 ps was read without wires) | 12, 9910e9a, `runs/checks.rst` |
-| Product rules | padding, trunks on M5 to M7, every fourth M6/M7 track free | padding and reserved tracks held; 295 of 365 trunk nets have shapes below M5 beyond one row height of a pin, up to 10.8 um | 12, 9910e9a, `runs/checks.rst` |
-| Product rules, trunks routed first | as above | trunk database after the trunk steps: 1 of 365 trunk nets, 0.292 um; with the last change, 0 of 365 (all three rules pass on the trunks) | 13, ab60ae4 and 66e803b; 0d7b788, `runs/clock_trunks.rst` |
-| Product rules, routed with the trunks held | as above | all three rules pass on the routed database: 0 of 365 trunk nets off M5 to M7, padding held, no shape on a reserved track; register skew 69.6 ps at SS, 49.1 ps at FF | 14, 0d7b788 trunk steps and 840a07d signal route, `runs/clock_trunks.rst` |
-| Sign-off with the trunks routed first | SIGNOFF PASS | FAIL: `electrical` (slew up to 331.7 ps at SS, 340.7 ps at FF, on three nets), `drc` (23 spacing markers on M3 to M5 at trunk shapes) and, in run 15, `routing` (252 rule violations between trunk and signal nets); `slack` passed (setup +11.6 ps at SS, hold +10.0 ps at FF, `func`), `ir` 2.47%, `lvs` and the rest passed | 14 with the repair stage of 2b0718e (`runs/clock_trunks.rst`, section 6.1); 15, 77694b2, the same figures (`runs/release.rst`) |
-| Routing, DRC, LVS | clean | every item passed: 0 router violations, the deck on 59 of 294 windows (19 rules that stock blocks break too are not judged), traced LVS | 12, 9910e9a |
-| Sign-off | SIGNOFF PASS at 900 MHz | SIGNOFF PASS, 27 checks passed, both modes | 12, 9910e9a |
+| Main clock, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps uncertainty | +11.7 ps in `func` at SS, +241.5 ps at TT, +310.7 ps at FF; `shift` +855.0 ps at SS | 17, 80cfdf5 |
+| Hold | no negative slack at any corner | +21.6 ps at SS, +14.3 ps at TT, +9.9 ps at FF, both modes | 17, 80cfdf5 |
+| Clock slew, port skew | 60 ps at TT; port registers near the mean arrival | clock slew 59.9 ps at TT, skew 70.3 ps, port skew 36.9 ps, `clk` latency 319.6 ps at SS (`clocks` passed, 16 of 16 items) | 17, 80cfdf5 |
+| Store rate | 100 stores per 100 cycles offered | 100 | 17 (bench), e21532b RTL |
+| Violation latency | at most 6 cycles | 6 | 17 (bench), e21532b RTL |
+| Coverage | 90% of lines and branches | 100% of 405 lines, 100% of 171 branches | 17 (bench), e21532b RTL |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 7, 25 and 105 | 17, e21532b RTL |
+| Gate simulation | bench passes on both netlists | passed, 24 of 24 items | 17, 80cfdf5 |
+| Cells | about 50,000 placed | 64,919 synthesised; 77,391 standard cells after the ECO stage, 77,778 with fill counted by the Vt check | 17, 80cfdf5 |
+| Outline | 1.5:1, long side north-south | 133.38 x 200.07 um die (26,685 um²), 24,985 um² core | 17, 80cfdf5 |
+| Utilisation | 46% at the floorplan | 46.9% at the floorplan, 54.2% after placement (own outline check) | 17, 80cfdf5 |
+| SLVT share | at most 35% of cells | 1.2% (915 of 77,778) | 17, 80cfdf5 |
+| Electrical | Liberty slew limit 320 ps, a buffer at each switching port | worst slew 299.8 ps at SS, 311.1 ps at FF (`electrical` passed, 13 of 13 items) | 17, 80cfdf5 |
+| Power | full-load power of the workload window | 88.8 mW, of which the SRAMs 69.8 mW, the clock 4.1 mW and leakage 1.4 mW | 17, 80cfdf5 |
+| Idle power | at most 15% of full load | 13.6% (2.228 of 16.373 mW of standard cells, extracted wires; own check) | 17, 80cfdf5, `runs/release.rst` |
+| IR drop | within 2.5% per rail | 2.47% on VSS (17.3 mV), 2.06% on VDD | 17, 80cfdf5 |
+| Register skew | within 80 ps | 69.6 ps at SS over 9,973 registers, 49.1 ps at FF (own check, extracted wires) | 17, 80cfdf5 |
+| Product rules | padding, trunks on M5 to M7, every fourth M6/M7 track free | all three pass on the final database: 0 of 365 trunk nets leave M5 to M7, 0 of 23,966 cells without a free site, no shape on a reserved track | 17, 80cfdf5 |
+| Routing | clean | **FAIL**: 33 corner spacing violations, each with a clock trunk net on one side (27 on M3, 3 on M2, 3 on M4); the flow's router reported 0 | 17, 80cfdf5 |
+| DRC | clean on the deck's windows | **FAIL**: 5 markers of M3.S.6 (corner-to-corner spacing), each at one of the routing check's violations; the deck on 59 of 294 windows | 17, 80cfdf5 |
+| LVS | traced | passed, 7 of 7 items | 17, 80cfdf5 |
+| Sign-off | SIGNOFF PASS at 900 MHz | **SIGNOFF FAIL**: 25 checks passed, `routing` and `drc` failed (both now in `signoff/pending`) | 17, a3ae930 (same build) |
+| Sign-off, last pass | SIGNOFF PASS at 900 MHz | SIGNOFF PASS, 27 checks, both modes, on a database that breaks the trunk rule on 295 of 365 nets | 12, 9910e9a |
 
-The run numbers are those of the run table. Run 12 is `make signoff` from a
-clean checkout; its `signoff run --record` wrote `runs/signoff.csv`, whose
-content equals that of run 10.
+The run numbers are those of the run table. Run 17 is `make signoff` from
+a clean checkout (`runs/release.rst`). Its sign-off run with `--record` wrote `runs/signoff.csv`.
 
 ## What is closed and what is open
 
@@ -94,31 +87,34 @@ Closed:
 - the self-checking testbench with its reference model (twelve runs), with
   coverage and mutants in CI;
 - the constraints of both modes and the flow through synthesis, scan,
-  floorplan, power grid, placement, clock tree, routing, an ECO stage, fill
+  floorplan, power grid, placement, clock tree, routing (clock trunks
+  first), a repair stage (slew split, trunks FIXED), an ECO stage, fill
   and GDS, one OpenROAD or Yosys script a stage;
-- one `make signoff` from a clean checkout to GDS and `SIGNOFF PASS` in
-  both modes (run 12, commit 9910e9a), on a database that breaks the trunk
-  rule;
-- the hand-off views (`make views`) and their read-back check, run on run
-  12's database, and the integration notes (`doc/integration.rst`);
+- the three product rules on a routed, filled database that passes setup,
+  hold, slew, IR drop, skew, idle power, SLVT share, outline and scan
+  shift (run 17);
+- the hand-off views (`make views`) and their read-back check, built and
+  passing on run 17's database, and the integration notes
+  (`doc/integration.rst`);
 - the project's own checks (`scripts/run_checks.sh`), each seen to fail on a
-  bad input (`tests/cases/`, `runs/checks.rst`).
+  bad input (`tests/cases/`, `runs/checks.rst`);
+- `make test` from a clean clone of commit a89a0c1 with an empty `HOME`
+  (`.ci/run`, exit 0, 26 minutes).
 
 Open:
 
-- the clock trunk rule on a signed-off database. Run 12 fails it on 295
-  of 365 trunk nets. Run 14 passes it on a routed database that fails
-  sign-off on slew (18 pins at SS, three nets), on 23 DRC spacing
-  markers and on 252 router rule violations, all at trunk shapes
-  (`signoff/pending`, `runs/clock_trunks.rst`, section 6.1,
-  `runs/release.rst`). The next step is a detailed route of the repaired
-  database with nothing held, so that the router checks the trunks as
-  ordinary nets, and a slew fix for the three nets whose drivers are SLVT
-  already.
-- release 1.0 (run 15) is built but not signed off: its sign-off fails
-  on the three checks above, and its `clocks` and `sdc` checks, the own
-  `power` check and `signoff run --release` had not ended
-  when these records were written (`runs/release.rst`).
+- sign-off of release 1.0 (run 17): `drc` (5 M3.S.6 markers) and `routing`
+  (33 corner spacing violations) fail, one class between clock trunk
+  shapes and signal shapes that the repair stage's router did not report
+  while the trunk wires were FIXED (`signoff/pending`, `runs/release.rst`,
+  section 4). The next step is a scripted final round on the repaired
+  database that reroutes the signal nets of these pairs with the trunk
+  wires not FIXED, after a test of the hypothesis that the router skips
+  corner spacing against FIXED shapes; the trunk rule is then read again.
+- release 1.0 is built (run 17) but does not meet the release bars:
+  `signoff run --release` on its build gives `SIGNOFF FAIL` on `routing`
+  and `drc` (26 checks passed, `record` among them); the GDS and views
+  are those of run 17 (`runs/release.rst`).
 - surviving mutants 7, 25 and 105 are explained in `runs/bench.rst`, not
   caught.
 
