@@ -479,6 +479,11 @@ The repair rounds' router, which saw the trunks FIXED, reported none of
 them. The likely cause is that it does not check corner spacing where one
 shape is FIXED; this is a hypothesis, to be tested by a detailed route
 of the repaired database in which the trunks are not FIXED.
+Two OpenROAD issue threads point the same way: in #3967 a maintainer
+writes that the detailed router checks the shapes it creates and not
+pre-existing ones, and #11326 traces a spacing check of the router's
+FlexGC that returns without a marker where neither shape is a route.
+Neither names corner spacing against FIXED wires.
 
 9. What was not done
 ====================

@@ -189,6 +189,11 @@ does not check corner spacing where one of the two shapes is FIXED; it
 checked the other kinds, since the 114 end-of-line keep-out, 31
 end-of-line spacing and 3 spacing violations of run 15 are gone. This
 has not been tested on its own yet.
+Two OpenROAD issue threads point the same way: in #3967 a maintainer
+writes that the detailed router checks the shapes it creates and not
+pre-existing ones, and #11326 traces a spacing check of the router's
+FlexGC that returns without a marker where neither shape is a route.
+Neither names corner spacing against FIXED wires.
 
 5. Own checks
 =============
