@@ -18,7 +18,7 @@ SDC      := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/func.sdc constraints/ports.tcl
 COMMON   := flow/common.tcl
 
-.PHONY: all synth floorplan pdn place cts groute route repair keepout eco finish views model refmodel test bench early check-floorplan picture picture-routed checks check-views clock-latency bad-inputs signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts groute route repair keepout mend eco finish views model refmodel test bench early check-floorplan picture picture-routed checks check-views clock-latency bad-inputs signoff clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -43,9 +43,10 @@ GROUTE_IN    := $(COMMON) flow/global_route.tcl flow/rules.tcl $(FLOW_SDC)
 ROUTE_IN     := $(COMMON) flow/route_trunks.tcl flow/route_batch.tcl flow/route_recheck.tcl flow/route.tcl flow/trunk_route.tcl flow/rules.tcl scripts/wire_shapes.tcl $(FLOW_SDC)
 REPAIR_IN    := $(COMMON) flow/route_split.tcl flow/route_repair.tcl flow/route_repair_access.sh flow/wire_type.tcl flow/trunk_route.tcl flow/rules.tcl $(FLOW_SDC)
 KEEPOUT_IN   := $(COMMON) flow/route_keepout.tcl flow/route_keepout_access.sh flow/trunk_route.tcl flow/wire_type.tcl flow/rules.tcl scripts/wire_shapes.tcl $(FLOW_SDC)
+MEND_IN      := $(COMMON) flow/route_mend.tcl flow/route_keepout.tcl flow/route_repair.tcl flow/trunk_route.tcl flow/wire_type.tcl flow/rules.tcl scripts/wire_shapes.tcl scripts/wire_patches.tcl $(FLOW_SDC)
 ECO_IN       := $(COMMON) flow/eco.tcl flow/eco_apply.tcl $(FLOW_SDC)
 FINISH_IN    := $(COMMON) flow/finish.tcl flow/stream_gds.py
-VIEWS_IN     := $(COMMON) flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl flow/rules.tcl scripts/rules_report.tcl scripts/wire_shapes.tcl $(SDC) constraints/ports.tcl
+VIEWS_IN     := $(COMMON) flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl flow/rules.tcl scripts/rules_report.tcl scripts/wire_shapes.tcl scripts/wire_patches.tcl flow/wire_type.tcl $(SDC) constraints/ports.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_IN)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_IN)))
@@ -56,6 +57,7 @@ $(eval $(call stamp,groute,$(GROUTE_IN)))
 $(eval $(call stamp,route,$(ROUTE_IN)))
 $(eval $(call stamp,repair,$(REPAIR_IN)))
 $(eval $(call stamp,keepout,$(KEEPOUT_IN)))
+$(eval $(call stamp,mend,$(MEND_IN)))
 $(eval $(call stamp,eco,$(ECO_IN)))
 $(eval $(call stamp,finish,$(FINISH_IN)))
 $(eval $(call stamp,views,$(VIEWS_IN)))
@@ -72,6 +74,7 @@ groute:    $(BUILD)/6_global_route.odb
 route:     $(BUILD)/6_route.odb
 repair:    $(BUILD)/6_repair.odb
 keepout:   $(BUILD)/6_keepout.odb
+mend:      $(BUILD)/6_mend.odb
 eco:       $(BUILD)/6_eco.odb
 finish:    $(BUILD)/6_final.gds
 
@@ -138,7 +141,20 @@ $(BUILD)/6_keepout.odb: $(BUILD)/6_repair.odb $(BUILD)/keepout.hash
 	done
 	touch $@
 
-$(BUILD)/6_eco.odb: $(BUILD)/6_keepout.odb $(BUILD)/eco.hash
+# Trunk nets that come within spacing plus margin of another trunk below
+# M5, corner to corner or end to end, or that leave their pins' access
+# window with a patch, routed again with every other net held (the other
+# trunks grown); then the signal nets next to their new shapes, and a
+# check round with the trunks FIXED
+$(BUILD)/6_mend.odb: $(BUILD)/6_keepout.odb $(BUILD)/mend.hash
+	rm -f $@ $(BUILD)/6_mend_trunks.txt
+	for round in trunks signals check; do \
+	  ROUND=$$round THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/logs/6_mend_$$round.log flow/route_mend.tcl || exit 1; \
+	done
+	test -f $@
+	touch $@
+
+$(BUILD)/6_eco.odb: $(BUILD)/6_mend.odb $(BUILD)/eco.hash
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/6_eco.log flow/eco.tcl
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/6_eco_apply.log flow/eco_apply.tcl
 

@@ -13,7 +13,7 @@
 # router at its connectivity check.
 source flow/common.tcl
 
-load_stage $build/6_keepout.odb
+load_stage $build/6_mend.odb
 set ::clock_tree_built 1
 
 set block   [ord::get_db_block]

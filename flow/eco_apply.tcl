@@ -7,7 +7,7 @@
 # changes.
 source flow/common.tcl
 
-read_db $build/6_keepout.odb
+read_db $build/6_mend.odb
 set block [ord::get_db_block]
 set db    [ord::get_db]
 

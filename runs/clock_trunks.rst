@@ -644,7 +644,11 @@ again with the trunks FIXED and no keep-out; sign-off's routing check
 reports nothing at it. The check round is not held to the keep-out, a
 weakness of this stage.)
 
-OWNCHECKS
+Run 19's own checks (``scripts/run_checks.sh`` inside ``make signoff``, on
+the same ``6_final.odb``) all passed: the rules report with 0 of 365 trunk
+nets off M5 to M7, register skew 71.0 ps at SS and 51.3 ps at FF, idle
+power 13.6%, SLVT share 1.2% (915 of 77,779 cells), scan shift on all
+eight chains, the views read back, reset without X and the outline.
 
 What is left is one violation that no stage addresses: the two trunk nets
 of one clock gate's subtree, each routed by the trunk steps while the

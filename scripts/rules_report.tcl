@@ -7,6 +7,8 @@ exec env BUILD="${BUILD:-build/bantry_vsu}" CHECK_INPUT="${1:-build/bantry_vsu/6
 
 set script_dir [file dirname [info script]]
 source $script_dir/wire_shapes.tcl
+source $script_dir/../flow/wire_type.tcl
+source $script_dir/wire_patches.tcl
 source $script_dir/../flow/rules.tcl
 
 set input   $::env(CHECK_INPUT)
@@ -171,6 +173,8 @@ foreach net $trunks {
   if {[llength $shapes] == 0} {
     continue
   }
+  # The router's patches count as shapes of the net
+  set shapes [concat $shapes [wire_patches [$net getWire]]]
   incr routed_trunks
   set pins [net_pin_boxes $net]
   set bad {}
@@ -357,6 +361,7 @@ foreach net [$block getNets] {
     set shapes [signal_shapes $net]
     if {[llength $shapes] > 0} {
       incr routed_nets
+      set shapes [concat $shapes [wire_patches [$net getWire]]]
     }
   }
   foreach shape $shapes {
