@@ -325,6 +325,52 @@ proc read_trunk_file {} {
   return $nets
 }
 
+# A net's shapes on every routing and cut layer, patches included, each
+# {layer x0 y0 x1 y1}
+proc net_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  foreach shape [concat [signal_shapes $net] [wire_patches $wire]] {
+    lassign $shape layer x0 y0 x1 y1
+    lappend shapes [list $layer $x0 $y0 $x1 $y1]
+  }
+  return $shapes
+}
+
+# Two nets' wires with shapes of one layer closer than the layer's spacing
+# (overlapping ones included)
+proc wires_close {a b} {
+  if {![boxes_overlap [wire_box [$a getWire]] [wire_box [$b getWire]]]} {
+    return 0
+  }
+  set others [net_shapes $b]
+  foreach shape [net_shapes $a] {
+    lassign $shape layer x0 y0 x1 y1
+    set spacing [$layer getSpacing]
+    foreach other $others {
+      lassign $other layer_b tx0 ty0 tx1 ty1
+      if {$layer_b ne $layer} {
+        continue
+      }
+      if {$x0 < $tx1 + $spacing && $tx0 < $x1 + $spacing && $y0 < $ty1 + $spacing && $ty0 < $y1 + $spacing} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# A routed net's new wire destroyed and its detached old wire attached
+proc give_back {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  [dict get $::old_wires [$net getName]] attach $net
+}
+
 # ----------------------------------------------------------------------------
 # Trunk session
 # ----------------------------------------------------------------------------
@@ -486,6 +532,7 @@ if {$round eq "trunks" || $round eq "list"} {
   }
   set kept {}
   set restored {}
+  set restored_nets {}
   foreach net $chosen {
     set reasons {}
     if {[$net getWire] eq "NULL"} {
@@ -501,17 +548,43 @@ if {$round eq "trunks" || $round eq "list"} {
         lappend reasons "still within spacing plus margin of another trunk"
       }
     }
-    set old [dict get $old_wires [$net getName]]
     if {[llength $reasons] == 0} {
-      odb::dbWire_destroy $old
       lappend kept $net
     } else {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      $old attach $net
+      give_back $net
+      lappend restored_nets $net
       lappend restored "[$net getName] ([join $reasons {, }])"
     }
+  }
+  # The nets were routed together, each while the others' old wires were
+  # detached, so a new wire can stand where a net given back has its old
+  # one: in run 21 the new wire of clknet_1_0__leaf_clk_check shorted the
+  # old wire given back to delaynet_3_clk (sign-off's lvs), and neither
+  # the router (both held, then both FIXED) nor the pair test (a parallel
+  # run) saw it. A new wire within its layer's spacing of a wire given
+  # back is given back too, until none is; the old wires stood together
+  # before the stage.
+  set again 1
+  while {$again} {
+    set again 0
+    foreach net $kept {
+      foreach other $restored_nets {
+        if {[wires_close $net $other]} {
+          give_back $net
+          set kept [lsearch -all -inline -not -exact $kept $net]
+          lappend restored_nets $net
+          lappend restored "[$net getName] (within spacing of the old wire given back to [$other getName])"
+          set again 1
+          break
+        }
+      }
+      if {$again} {
+        break
+      }
+    }
+  }
+  foreach net $kept {
+    odb::dbWire_destroy [dict get $old_wires [$net getName]]
   }
   set channel [open $trunk_file w]
   foreach net $kept {
