@@ -694,12 +694,41 @@ if {$round eq "signals"} {
     dict set trunk_streams [$net getName] [wire_stream [$net getWire]]
     incr grown [hold_with_patches $net 1 [expr {$net in $chosen}]]
   }
+  # Every signal net not selected is held too, with its wire and patches.
+  # In run 21 this session held only the trunks, so the router was free to
+  # move any signal net: the stage changed 24 signal nets where this
+  # session had selected 14, and 4 of the changed nets ended in corner
+  # spacing on M5 with trunks that the stage had not touched (sign-off's
+  # routing check), a class that the router's check with the trunks FIXED
+  # does not see.
+  set selected [dict create]
+  foreach net $nets {
+    dict set selected $net 1
+  }
+  set held {}
+  set unwired {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $trunk_set $net] || [dict exists $selected $net]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "mend signals: net [$net getName] has pins to join and no wire"
+      }
+      lappend unwired $net
+      $net setSpecial
+      continue
+    }
+    dict set trunk_streams [$net getName] [wire_stream [$net getWire]]
+    lappend held $net
+    hold_with_patches $net 0
+  }
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 92 "Mend signals: $selection; [llength $trunks] trunks held with $grown grown shapes."
+  utl::info FLW 92 "Mend signals: $selection ([join [lmap net $nets {$net getName}] {, }]); [llength $trunks] trunks held with $grown grown shapes, [llength $held] other signal nets held."
   # Eight iterations: on run 19's database the 13 nets went from 1,197
   # violations to 20 in the third iteration and stayed there to the
   # ninth; the router's wider searches after it raised them to 328 by the
@@ -711,17 +740,20 @@ if {$round eq "signals"} {
     -droute_end_iter 8 \
     -verbose         1
   set changed {}
-  foreach net $trunks {
+  foreach net $unwired {
+    $net clearSpecial
+  }
+  foreach net [concat $trunks $held] {
     release_net $net
     if {[wire_stream [$net getWire]] ne [dict get $trunk_streams [$net getName]]} {
       lappend changed [$net getName]
     }
   }
   if {[llength $changed] > 0} {
-    error "mend signals: the wires of [llength $changed] trunks differ after release ([join [lrange $changed 0 9] {, }])"
+    error "mend signals: the wires of [llength $changed] held nets differ after release ([join [lrange $changed 0 9] {, }])"
   }
   lassign [report_nets $output] left
-  puts $report "mend signals: $selection routed again, trunks held with $grown grown shapes and given back unchanged, $left violations left ([expr {[clock seconds] - $started}] s)"
+  puts $report "mend signals: $selection ([join [lmap net $nets {$net getName}] {, }]) routed again, trunks held with $grown grown shapes and [llength $held] other signal nets held, all given back unchanged, $left violations left ([expr {[clock seconds] - $started}] s)"
   close $report
   check_antennas -report_file $reports/6_route_mend_signals_antenna.rpt
   write_db $build/6_mend.odb
