@@ -12,8 +12,10 @@ Bantry-VSU Integration Notes
 Bantry-VSU (``bantry_vsu``) is the compressed vector store unit of the server
 core. The chip holds one per core, 96 in all, and all copies are the same hard
 block. Release 1.0 is run 17, a build from a clean checkout (run record
-*Release 1.0*): the three product rules hold on its database, and its
-sign-off fails on one class of corner spacing between clock trunk and
+*Release 1.0*): the three product rules hold on its database as the
+rules report of that release counted them (counted with the router's
+patches, one trunk net of 365 reaches 17 nm past its access window; run
+record *Release 1.0*, section 10), and its sign-off fails on one class of corner spacing between clock trunk and
 signal shapes (section 10), so it is **not signed off**. The last build
 signed off flat on ASAP7 at 900 MHz, with SIGNOFF PASS in modes ``func``
 and ``shift``, is run 12, which breaks the trunk rule (run record
@@ -411,7 +413,9 @@ of their own net, up to 10.781 um. The route stage now routes the trunk
 nets first, with M2 to M4 open only in windows around their own pins, and
 the repair stage routes again with the trunk wires FIXED (run record
 *Clock trunks on M5 to M7*). On run 17's final database the rules report
-passes all three rules (0 of 365 trunk nets off M5 to M7), and the
+of that release passes all three rules (0 of 365 trunk nets off M5 to
+M7); counted with the router's patches, which that report did not read,
+``delaynet_15_clk`` reaches 0.287 um from its pin (1 of 365), and the
 sign-off passes every check but ``routing`` and ``drc``: 33 corner
 spacing violations between trunk and signal shapes, five of them also
 DRC markers (M3.S.6). Release 1.0 is therefore not signed off; the item is

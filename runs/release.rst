@@ -452,3 +452,19 @@ Run 19's sign-off gives ``SIGNOFF OPEN`` with one corner spacing
 violation between two trunk nets left under ``routing``; ``drc`` and
 ``electrical`` pass. Neither run is a build from a clean checkout, so
 release 1.0 stays run 17.
+
+Correction to sections 5 and 7: the rules report of this release read a
+wire's paths only, and the router's patches (rectangles that it adds to
+a via landing short of the minimum area) were not among its shapes.
+Counted with them (``scripts/rules_report.tcl`` since commit 38dd786),
+run 17's final database breaks the trunk rule on one net::
+
+   FAIL clock_layers   1 of 365 trunk nets leave M5-M7, reaching up to
+   0.287 um from a pin of their own (22572 pin access shapes within 0.27 um
+   of a pin) delaynet_15_clk
+
+The patch extends ``delaynet_15_clk``'s M4 landing at (51.276, 173.856) um
+17 nm past the access window. The statements above that the clock trunk
+rule holds on release 1.0's database rest on the report without
+patches. The mend stage (run record *Clock trunks on M5 to M7*, section
+8.7) routes such a net again.
