@@ -82,17 +82,22 @@ commit cadd361.
 A reading of the block as handed off at commit fdc0a67 gave five more
 points, and the release run a sixth (H6). The table below gives each with
 its outcome. In run 17, the release run, all three rules pass on the final
-database, and its sign-off fails on corner spacing between trunk and
-signal shapes (H6); after the keep-out stage (run 19) one corner between
-two trunk nets is left.
+database as its rules report counted them, and its sign-off fails on
+corner spacing between trunk and signal shapes (H6); after the keep-out
+stage (run 19) one corner between two trunk nets is left. That corner was
+a patch, a rectangle that the router adds to a via landing, which the
+flow's shape lists left out; counted with patches, the rules report also
+finds one trunk net of 365 off its access window on runs 17 and 19. After
+the mend stage (run 22, run 17's build carried on) the routing check
+finds no violation and the rules pass with patches counted.
 
 .. csv-table::
    :header: "Id", "Severity", "Failing case", "Fix, or reason for none", "Covered by", "Status"
    :widths: 4, 7, 30, 26, 24, 9
 
-   "H1", "high", "281 of the 295 trunk nets that break the M5 to M7 rule were put down to the router's pin access, but a reach of up to 1.5 um is several rows, so these are wires on M2 to M4, and 14 nets reach 3 to 11 um.", "Diagnosed by class (jogs between M5 tracks, wires inside a pin's routing cell, local nets). The trunk nets now route before the signal nets with M2 to M4 open only around trunk pins, offenders again in batches with only their own windows; the signal nets then route with the trunks held, and the repair stage routes again with the trunk wires FIXED.", "Rules report on the final database of the release run, run 17: 0 of 365 trunk nets off M5 to M7, all three rules pass (run records *Clock trunks on M5 to M7*, section 8.5, and *Release 1.0*). That database fails sign-off on 33 corner spacing violations and 5 DRC markers at trunk shapes (row H6).", "fixed"
+   "H1", "high", "281 of the 295 trunk nets that break the M5 to M7 rule were put down to the router's pin access, but a reach of up to 1.5 um is several rows, so these are wires on M2 to M4, and 14 nets reach 3 to 11 um.", "Diagnosed by class (jogs between M5 tracks, wires inside a pin's routing cell, local nets). The trunk nets now route before the signal nets with M2 to M4 open only around trunk pins, offenders again in batches with only their own windows; the signal nets then route with the trunks held, and the repair stage routes again with the trunk wires FIXED.", "Rules report on the final database of the release run, run 17: 0 of 365 trunk nets off M5 to M7, all three rules pass (run records *Clock trunks on M5 to M7*, section 8.5, and *Release 1.0*). That database fails sign-off on 33 corner spacing violations and 5 DRC markers at trunk shapes (row H6). The report then left out the router's patches; counted with them (bad-input case ``trunk_patch``), runs 17 and 19 have 1 of 365 (``delaynet_15_clk``, 0.287 um from its pin), and run 22, after the mend stage, 0 of 365 (section 8.7).", "fixed"
    "H2", "medium", "The flow gave the trunk rule to the global router only and never compared the nets that it routes on M5 to M7 with the rule's net set. Nets into clock gates might be routed as leaf nets.", "Compared: the flow's trace and the report's trace give the same 365 nets, and the 34 nets into clock gates carry M5 and M6 guides. The trunk routing now uses that trace directly.", "Run record *Clock trunks on M5 to M7*, section 2.1", "fixed"
    "H3", "medium", "Setup +14.9 ps, hold +7.4 ps, skew 78.2 of 80 ps, IR drop 2.47 of 2.5% and slew 318.3 of 320 ps leave little room, and moving the trunks changes latency, skew and the routing of everything else.", "Every figure is read again on the database with the new trunk routing. Runs 14 and 15 moved slew past its limit (331.7 ps at SS on three long nets); the repair stage's slew split (a buffer drives the far half of the loads of each net over 304 ps) mended it. On run 17's final database: setup +11.7 ps at SS, hold +9.9 ps at FF, register skew 69.6 ps at SS (own check), IR drop 2.47%, worst slew 299.8 ps at SS.", "Sign-off and own checks on run 17 (run record *Release 1.0*)", "fixed"
    "H4", "medium", "The README called the block signed off while a product rule fails on that database.", "The status line now gives the command's verdict and says that the block is not done while the rule is open.", "README", "fixed"
    "H5", "low", "The IR figure is stated against 2 mW per SRAM, but the power check reports 69.8 mW for the ten SRAMs.", "The IR check takes each SRAM at about 6.98 mW, the model's 4.98 mW plus the configured 2 mW, so its figure is 3.5 times the SRAM current the requirements assume. The records and the integration notes say so. No run at 2 mW per SRAM was made.", "Bantry-VSU Integration Notes, section 3.2", "documented"
-   "H6", "high", "Run 17, with the trunks FIXED while the repair stage routed, left 33 corner spacing violations between trunk and signal shapes in the sign-off's routing check, 5 of them also DRC markers (M3.S.6); the flow's router reported none.", "The hypothesis that the FIXED mark hid them was tested and not borne out: the router reports none with the trunks FIXED or ROUTED. A keep-out stage now routes again every signal net within reach of a trunk's via stack on M2 to M4, with the trunks held and their shapes there grown by 9 nm (M2, M3) and 24 nm (M4), splits nets over 304 ps at SS or FF first, and ends with a check round with the trunks FIXED. Run 19: drc and electrical pass, routing has 1 violation left, a corner on M4 between two trunk nets of one clock gate's subtree, which no stage addresses.", "Sign-off of runs 18 and 19, ``routing`` and ``drc`` (run record *Clock trunks on M5 to M7*, section 8.6)", "open"
+   "H6", "high", "Run 17, with the trunks FIXED while the repair stage routed, left 33 corner spacing violations between trunk and signal shapes in the sign-off's routing check, 5 of them also DRC markers (M3.S.6); the flow's router reported none.", "The hypothesis that the FIXED mark hid them was tested and not borne out: the router reports none with the trunks FIXED or ROUTED. A keep-out stage now routes again every signal net within reach of a trunk's via stack on M2 to M4, with the trunks held and their shapes there grown by 9 nm (M2, M3) and 24 nm (M4), splits nets over 304 ps at SS or FF first, and ends with a check round with the trunks FIXED. Run 19: drc and electrical pass, routing has 1 violation left, a corner on M4 between two trunk nets of one clock gate's subtree, from a patch that the trunk steps did not see. A mend stage after the keep-out routes again one trunk of each pair within spacing plus margin and each trunk with a patch outside its access window, with every other net held; run 22 (run 17's build carried on): routing, lvs and drc pass.", "Sign-off of runs 18, 19, 21 and 22, ``routing``, ``lvs`` and ``drc`` (run record *Clock trunks on M5 to M7*, sections 8.6 and 8.7); not yet on a build from an empty folder", "fixed in run 22"

@@ -164,6 +164,18 @@ cases fail an item that already fails on the good database, so they show the
 figure moving (82.3 to 237.8 ps, 12.0 to 51.2 um) rather than a pass turning
 into a failure.
 
+The case ``trunk_patch`` was added with the rules report's reading of the
+router's patches (commit 38dd786). It appends a patch on M4 to the first
+trunk net at the centre of one of its M5 wires at least 1 um from its pins,
+leaving the net's paths as they are. Run alone on run 22's final database
+(``bash tests/cases/trunk_patch.sh``), whose report passes
+``clock_layers`` with 0 of 365 trunk nets off M5 to M7, the bad input
+fails it with 1 of 365, the net ``clk``, reaching 10.246 um from a pin:
+``PASS trunk_patch the bad input fails clock_layers``. On run 19's final
+database the same case failed with 2 of 365, since that database already
+fails the item on ``delaynet_15_clk`` once patches are counted. The whole
+set of cases was not run again.
+
 5. The workload on the netlist
 ==============================
 

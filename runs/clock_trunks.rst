@@ -658,6 +658,209 @@ Every later stage keeps trunk wires as they are. Mending it means routing
 one of the two trunks again under the trunk steps' windows with the
 other FIXED; not tried in this session.
 
+8.7 Patches, and the mend stage
+-------------------------------
+
+**Diagnosis on run 19's final database.** Sign-off's box of the one
+routing violation is a line, x = 85.765 um from y = 63.960 to 63.984 um on
+M4: one shape of each net ends at that x. The DEF of the net
+``u_line_cam.clk_line[22]`` carries two patches at its M4 landing at
+(85.692, 63.996) um, ``RECT ( 0 -12 61 12 )`` and ``RECT ( 61 -12 73 12
+)``: rectangles that the router adds where a landing is short of the
+minimum area (0.002 um² on M4). They take the landing to x = 85.765 um,
+where the M4 landing of ``clknet_0_u_line_cam.clk_line[22]``'s VIA45 starts
+on the next track, 24 nm below: corner to corner at 0 nm along and 24 nm
+across. A dump with the database's path iterator (``dbWirePathItr``), as
+``signal_shapes`` and ``hold_routed_net`` read a wire, showed the landing
+only to x = 85.715 um: the iterator does not return patches. So the trunk
+steps held each trunk as a special net without its patches, the keep-out
+stage selected and grew trunk shapes without them, and the rules report
+did not count them. The patches are in the wire's operations (a path of
+their own: the layer, one point and four offsets), which
+``wire_operations`` of ``flow/wire_type.tcl`` already decodes;
+``scripts/wire_patches.tcl`` turns them into shapes.
+
+**The rules report with patches.** ``scripts/rules_report.tcl`` now counts
+each trunk net's patches as its shapes, and each signal net's on the
+reserved tracks. Run on run 19's final database, it fails the trunk rule
+on one net, where run 19's own check passed::
+
+   clock net delaynet_15_clk: 1 shapes off M5-M7, up to 0.287 um from a pin,
+   first M4 (51.276, 173.856) to (51.337, 173.880)
+   FAIL clock_layers   1 of 365 trunk nets leave M5-M7, reaching up to
+   0.287 um from a pin of their own (22572 pin access shapes within 0.27 um
+   of a pin) delaynet_15_clk
+
+Run 17's final database (release 1.0) gives the same line. The earlier
+statements that the trunk rule held on runs 17 and 19 rest on a report
+that did not read patches; counted with them, both break it on one net by
+17 nm. The new bad-input case ``trunk_patch`` appends a patch on M4 to a
+trunk's M5 wire 1 um from its pins, which only a report that reads patches
+sees; on run 19's database the report fails it (``PASS trunk_patch``, the
+``clk`` patch reported at 10.246 um).
+
+**The mend stage** (``flow/route_mend.tcl``, ``make mend``, between
+keep-out and ECO) routes again, under the trunk steps' conditions, one net
+of each pair of trunks whose M2 to M4 shapes, patches counted, stand
+within spacing plus the keep-out margin of each other without a parallel
+run, the one with fewer pins, and every trunk with a shape below M5
+outside its access window. Every other net is held as a special net with
+its wire and patches, the other trunks grown by the keep-out margins; M2
+to M4 are blocked outside 0.2 um pin windows. A new wire stands only if it
+stays in its access window, the router names it in no violation and it is
+in no such pair; else the old wire is given back. A signal session then
+routes again the signal nets within spacing plus margin of the new
+shapes, with the trunks held and grown (eight iterations), and a check
+session lets the router check the block with the trunks FIXED.
+
+Sessions tried on a copy of run 19's keep-out database, 6 threads, each
+judged at its router report before the next was written:
+
+=========================================  ===================================
+Session                                    Result
+=========================================  ===================================
+Trunks; only signal nets near them held    1,944 violations after the first
+(0.14 um windows)                          iteration, 1,940 after the second,
+                                           end-of-line classes between held
+                                           and unheld signal nets; stopped
+Trunks; every other net held, 0.14 um      5 violations left (shorts and
+windows                                    spacing at the obstructions' edges
+                                           and grown shapes);
+                                           ``u_line_cam.clk_line[41]`` off its
+                                           window
+Same, 0.2 um windows                       2 violations, both
+                                           ``u_line_cam.clk_line[41]``; new
+                                           wires on 5 of 7 nets, the old ones
+                                           back on ``clk_line[41]`` and
+                                           ``delaynet_3_clk`` (256 s)
+Signals, every trunk's patches grown       13 nets: 1,485, 326, 309, 308
+                                           violations; stopped
+Signals, only the new trunks' patches      13 nets: 1,197, 38, then 20 to the
+grown                                      ninth iteration, 26, 84 and 328 by
+                                           the 26th; stopped, and the session
+                                           ends at the eighth iteration since
+Trunks with the signal nets near them      18 violations left, new wires on 1
+grown too                                  of 7 (1,610 s); not used
+=========================================  ===================================
+
+**Run 21** carried run 19's build on at commit 38dd786 (``make signoff
+THREADS=6 ROUTE_THREADS=6``; no input of the stages up to keep-out
+changed, so the mend stage and those after it were built):
+
+- Trunk session: 8 trunk nets routed again (7 of pairs, and
+  ``delaynet_15_clk`` for its patch); 2 violations left, both at
+  ``u_line_cam.clk_line[41]``; new wires kept on 6, among them
+  ``u_line_cam.clk_line[22]`` and ``delaynet_15_clk``; old wires given
+  back to ``u_line_cam.clk_line[41]`` and ``delaynet_3_clk`` (265 s of
+  routing).
+- Signal session: 14 signal nets within spacing plus margin of the new
+  shapes, 1,287 violations after the first iteration, 22 after the last
+  (against grown shapes and held trunks). Check session: 0 violations
+  left, 0 of 365 trunk wires changed (380 s).
+- ECO: setup +7.7 ps at SS, hold +8.6 ps at FF (flow), no swap.
+- Own checks: the rules report, now counting patches, passes (0 of 365
+  trunk nets off M5 to M7); register skew 70.9 ps at SS.
+
+Run 21's sign-off: ``SIGNOFF FAIL bantry_vsu (not signed off): 25
+passed; failed: lvs; open: routing``.
+
+- ``routing``: the corner on M4 between ``clknet_0_u_line_cam.clk_line[22]``
+  and ``u_line_cam.clk_line[22]`` is gone. 12 new violations: a short and
+  6 end-of-line markers on M5 between ``clknet_1_0__leaf_clk_check``
+  (new wire) and ``delaynet_3_clk`` (old wire given back), and 4 corner
+  spacing violations on M5 between untouched trunks and the signal nets
+  ``_015142_``, ``net6615``, ``net10613`` and ``s2_data[228]``.
+- ``lvs``: the same short, ``clknet_1_0__leaf_clk_check`` to
+  ``delaynet_3_clk`` on M5 at 73.404, 172.592 um.
+- Setup ``func`` +7.7 ps at SS, +240.5 at TT, +313.3 at FF; hold +21.4,
+  +14.6 and +9.2 ps; ``electrical``, ``drc``, ``ir``, ``clocks`` passed.
+
+Causes, from the database: the two trunk nets were routed in one session,
+each while the other's old wire was detached, and the stage gave
+``delaynet_3_clk`` its old wire back without looking at the new wires
+around it; the router saw neither net against the other afterwards
+(both held, then both FIXED). A comparison of the wires before and after
+the stage found 30 nets changed: the 6 trunks and 24 signal nets, where
+the signal session had selected 14; the four nets in corner spacing on
+M5 are among the 24. The signal session held only the trunks, so the
+router was free to move any signal net, and its check with the trunks
+FIXED does not see corner spacing against them.
+
+Fixes (commits 8dcaaae and 8b6eaaf): a new trunk wire within its layer's
+spacing of an old wire given back is given back too, until none is; and
+the signal session holds every signal net that it did not select, so
+that the router routes only the selected ones.
+
+**Run 22** carried the same build on at commit 8b6eaaf (``make signoff
+THREADS=6 ROUTE_THREADS=6``; the pending list of commit 7141699 still in
+place for its sign-off):
+
+- Trunk session: as in run 21, 8 nets routed again and 2 violations left;
+  the old wires given back to ``u_line_cam.clk_line[41]`` and
+  ``delaynet_3_clk``, and then to ``clknet_1_0__leaf_clk_check``, whose
+  new wire stood within spacing of ``delaynet_3_clk``'s old one. New
+  wires kept on 5: ``u_line_cam.clk_line[22]``, ``[37]`` and ``[50]``,
+  ``clknet_0_u_line_cam.clk_line[0]`` and ``delaynet_15_clk``.
+- Signal session, with 77,874 other signal nets held: 12 nets selected,
+  948 violations after the first iteration, then 13, 1 and 0 (243 s).
+  Check session: 0 violations, 0 of 365 trunk wires changed (370 s). Three
+  trunk pairs stay within spacing plus margin, those of the three nets
+  that kept their old wires (sign-off reports none of them).
+- Compared with the keep-out database, 26 nets have another wire: the 5
+  trunks, the 12 selected signal nets and 9 nets that the check session's
+  router changed (8 signal nets and the clock leaf net
+  ``clknet_2_0__leaf_u_line_cam.clk_line[57]``, which is not a trunk net).
+- ECO: setup +7.7 ps at SS, hold +8.6 ps at FF (flow), no swap.
+
+Run 22's sign-off inside ``make signoff``: ``SIGNOFF FAIL bantry_vsu (not
+signed off): 26 passed; failed: routing``, where ``routing`` found no
+violation and failed only on its stale pending row (``nothing fails under
+the pending row bantry_vsu:routing: remove the row``). ``lvs``, ``drc``,
+``electrical``, ``clocks`` and the timing checks passed. Setup ``func``
++7.6 ps at SS, +239.0 at TT, +313.5 at FF; ``shift`` +855.6 ps; hold
++21.8, +14.6 and +9.4 ps; worst slew 301.5 ps at SS, 273.7 at TT, 289.1
+at FF; IR drop 2.47% on VSS, 2.06% on VDD; power 88.79 mW. Own checks:
+rules 0 of 365 trunk nets off M5 to M7 with patches counted, register
+skew 70.9 ps at SS, SLVT 1.2%, scan shift on all eight chains, views,
+reset and outline pass.
+
+==========================  ============  ============  ============
+Figure                      Run 19        Run 21        Run 22
+==========================  ============  ============  ============
+Routing check               1             12            0
+LVS                         pass          1 short       pass
+Trunk nets off M5 to M7,    1 of 365      0 of 365      0 of 365
+patches counted
+Setup, func, SS             +7.8 ps       +7.7 ps       +7.6 ps
+Hold, FF                    +9.6 ps       +9.2 ps       +9.4 ps
+Register skew, SS (own)     71.0 ps       70.9 ps       70.9 ps
+Worst slew, FF              289.1 ps      289.1 ps      289.1 ps
+IR drop, VSS                2.47%         2.47%         2.47%
+==========================  ============  ============  ============
+
+(Run 19's trunk count is the rules report with patches, run afterwards on
+its final database; its own check at the time read 0 of 365.)
+
+Run 22's second sign-off run, on the same build with the pending list of
+commit 5946928 (empty), ``signoff run --record``: ``SIGNOFF PASS
+bantry_vsu: 27 passed``; ``routing`` passed, 6 of 6 items.
+
+**Run 20** is ``make keepout`` from an empty build folder on a fresh
+clone of commit a10f47e, to be carried on at the mend stage's commit.
+Its logs matched run 17's to the end of the route stage but for the
+detailed placement, which mirrored 17,432 cells against run 17's 17,431
+(HPWL 487,119.6 against 487,119.8 um), and the tree's starting HPWL, 0.2
+um apart; the route stage's log was the same but for times. Its keep-out stage was killed
+in round 3 at 03:58 UTC by the kernel's out-of-memory killer (the router
+at 17.6 GB), while run 22's sign-off and own checks ran beside it; it was
+started again from the repaired database with ``make signoff`` at commit
+5946928 and had not ended when this record was written.
+
+What is left: a build from an empty folder through the mend stage
+(run 20), and three trunk pairs within spacing plus margin whose nets
+kept their old wires (``u_line_cam.clk_line[41]``, ``delaynet_3_clk``
+and ``clknet_1_0__leaf_clk_check``), which sign-off does not report.
+
 9. What was not done
 ====================
 

@@ -28,6 +28,8 @@ Run  Commit   Stage   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  
 17   80cfdf5  final   +11.7     0         +9.9       0         33   —           Release 1.0
 18   8bb349e  final   +7.2      0         +9.5       0         4    —           Clock trunks on M5 to M7
 19   ace6b7e  final   +7.8      0         +9.6       0         1    —           Clock trunks on M5 to M7
+21   38dd786  final   +7.7      0         +9.2       0         12   —           Clock trunks on M5 to M7
+22   8b6eaaf  final   +7.6      0         +9.4       0         0    —           Clock trunks on M5 to M7
 ===  =======  ======  ========  ========  =========  ========  ===  ==========  ============================
 
 Area is the cell area with the macros (2,341 um2) and, after placement, the
@@ -52,5 +54,14 @@ stage). Run 18 carried run 17's build on through the new keep-out stage
 sign-off; its DRC column counts the sign-off routing check's violations
 (4, against 33). Run 19 carried the same build on through the keep-out
 stage with its slew split and check round (1 violation, between two trunk
-nets; sign-off OPEN on it). The records are in this folder under the
-titles named.
+nets; sign-off OPEN on it). Runs 21 and 22 carried the same build on from
+the keep-out stage through the new mend stage (trunk nets routed again
+where they come close to another trunk or leave their access window with
+a patch): run 21 left 12 routing violations and an LVS short, both from
+the stage's first version; run 22, with its fixes, none. Run 20 is a
+``make signoff`` from an empty build folder started at commit a10f47e; its
+keep-out stage was killed for memory in its third round (the kernel's
+out-of-memory killer took the router at 17.6 GB while run 22's sign-off
+and own checks ran beside it) and started again from
+the repair stage at commit 5946928; it has no row until it ends. The
+records are in this folder under the titles named.

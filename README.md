@@ -12,24 +12,27 @@ block is implemented flat on ASAP7 at 900 MHz as `bantry_vsu`.
 
 ![Routed block](runs/layout_routed.png)
 
-The picture shows M4 to M7 of the routed block of run 19 (`make picture-routed`). The
+The picture shows M4 to M7 of the routed block of run 22 (`make picture-routed`). The
 placed block, with the units in colour, is in `runs/layout.png`.
 
 ## Status
 
-The best database is run 19's: `make signoff` on run 17's build carried
-on from the repair stage through the new keep-out stage, ECO, finish, the
-views and sign-off (commit ace6b7e, with 7141699 for the pending list).
-The sign-off command gives `SIGNOFF OPEN bantry_vsu (not signed off): 26
-passed; open: routing`. The block is **not signed off**: one router rule
-violation is left, corner spacing on M4 between two clock trunk nets of
-one clock gate's subtree, listed in `signoff/pending`. `drc` and
-`electrical` pass, and the three product rules and every own check pass
-on the same database (0 of 365 trunk nets off M5 to M7, register skew
-71.0 ps at SS, idle power 13.6%, scan shift on all eight chains); `make
-signoff` exited 0. Run 19 is not a build from a clean
-checkout; its GDS and views stay in its build folder and are not a
-release.
+The best database is run 22's: run 17's build carried on from the
+keep-out stage through the new mend stage, ECO, finish, the views and
+sign-off (`make signoff` at commit 8b6eaaf), and signed off again on the
+same build with the pending list of commit 5946928, which is empty. The
+sign-off command gives **`SIGNOFF PASS bantry_vsu: 27 passed`** in both
+modes (the first run, inside `make signoff`, failed only on its stale
+pending row, under which `routing` found nothing). The three product
+rules and every own check pass on the same database: 0 of 365 trunk nets
+off M5 to M7 with the router's patches counted, register skew 70.9 ps at
+SS, idle power 13.6%, SLVT 1.2%, scan shift on all eight chains. Run 22
+is **not a build from a clean checkout**: the stages up to keep-out are
+run 17's and 19's, so it is not a release, and the issue's bar (one `make
+signoff` from an empty build folder) is not met yet. Run 20, `make
+signoff` from an empty build folder (started at a10f47e, carried on at
+5946928 after its keep-out stage was killed for memory), was in its
+keep-out stage when this was written.
 
 Release 1.0 is run 17: one `make signoff` from a clean checkout with
 `build/` linked to an empty folder, started on commit 7a9a324 and carried
@@ -51,34 +54,36 @@ run (the run table is `runs/index.rst`) and the commit of its inputs.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps uncertainty | +7.8 ps in `func` at SS, +240.5 ps at TT, +313.2 ps at FF; `shift` +855.6 ps at SS | 19, ace6b7e |
-| Hold | no negative slack at any corner | +21.2 ps at SS, +14.6 ps at TT, +9.6 ps at FF, both modes | 19, ace6b7e |
-| Clock slew, port skew | 60 ps at TT; port registers near the mean arrival | `clocks` passed, 16 of 16 items (run 19); figures read in run 17: clock slew 59.9 ps at TT, skew 70.3 ps, port skew 36.9 ps, `clk` latency 319.6 ps at SS | 19, ace6b7e; 17, 80cfdf5 |
+| Main clock, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps uncertainty | +7.6 ps in `func` at SS, +239.0 ps at TT, +313.5 ps at FF; `shift` +855.6 ps at SS | 22, 8b6eaaf |
+| Hold | no negative slack at any corner | +21.8 ps at SS, +14.6 ps at TT, +9.4 ps at FF, both modes | 22, 8b6eaaf |
+| Clock slew, port skew | 60 ps at TT; port registers near the mean arrival | `clocks` passed, 16 of 16 items (run 22); figures read in run 17: clock slew 59.9 ps at TT, skew 70.3 ps, port skew 36.9 ps, `clk` latency 319.6 ps at SS | 19, ace6b7e; 17, 80cfdf5 |
 | Store rate | 100 stores per 100 cycles offered | 100 | 19 (bench), e21532b RTL |
 | Violation latency | at most 6 cycles | 6 | 19 (bench), e21532b RTL |
 | Coverage | 90% of lines and branches | 100% of 405 lines, 100% of 171 branches | 17 (bench), e21532b RTL; `coverage` passed again in 19 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 7, 25 and 105 | 19, e21532b RTL |
-| Gate simulation | bench passes on both netlists | passed, 24 of 24 items | 19, ace6b7e |
-| Cells | about 50,000 placed | 64,919 synthesised; 77,392 standard cells after the ECO stage, 77,779 with fill counted by the Vt check | 19, ace6b7e |
-| Outline | 1.5:1, long side north-south | 133.38 x 200.07 um die (26,685 um²), 24,985 um² core | 19, ace6b7e |
-| Utilisation | 46% at the floorplan | 46.9% at the floorplan, 54.2% after placement (own outline check) | 19, ace6b7e |
-| SLVT share | at most 35% of cells | 1.2% (915 of 77,779) | 19, ace6b7e |
-| Electrical | Liberty slew limit 320 ps, a buffer at each switching port | worst slew 301.4 ps at SS, 273.7 ps at TT, 289.1 ps at FF (`electrical` passed, 13 of 13 items) | 19, ace6b7e |
-| Power | full-load power of the workload window | 88.8 mW (run 19; run 17's split: SRAMs 69.8 mW, clock 4.1 mW, leakage 1.4 mW) | 19, ace6b7e |
-| Idle power | at most 15% of full load | 13.6% (2.228 of 16.375 mW of standard cells, extracted wires; own check) | 19, ace6b7e |
-| IR drop | within 2.5% per rail | 2.47% on VSS (17.3 mV), 2.06% on VDD | 19, ace6b7e |
-| Register skew | within 80 ps | 71.0 ps at SS over 9,973 registers, 51.3 ps at FF (own check, extracted wires) | 19, ace6b7e |
-| Product rules | padding, trunks on M5 to M7, every fourth M6/M7 track free | all three pass on the final database: 0 of 365 trunk nets leave M5 to M7, 0 of 23,966 cells without a free site, no shape on a reserved track | 19, ace6b7e |
-| Routing | clean | **OPEN**: 1 corner spacing violation on M4 between two clock trunk nets (`signoff/pending`); run 17 had 33, run 18 4 | 19, ace6b7e |
-| DRC | clean on the deck's windows | passed, 3 of 3 items (run 17: 5 markers of M3.S.6); the deck on 59 of 294 windows | 19, ace6b7e |
-| LVS | traced | passed, 7 of 7 items | 19, ace6b7e |
-| Sign-off | SIGNOFF PASS at 900 MHz | **SIGNOFF OPEN**: 26 checks passed, `routing` open on its pending row; not signed off | 19, 7141699 (same build) |
-| Sign-off, last pass | SIGNOFF PASS at 900 MHz | SIGNOFF PASS, 27 checks, both modes, on a database that breaks the trunk rule on 295 of 365 nets | 12, 9910e9a |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 7, 25 and 105 | 22, e21532b RTL |
+| Gate simulation | bench passes on both netlists | passed, 24 of 24 items | 22, 8b6eaaf |
+| Cells | about 50,000 placed | 64,919 synthesised; 77,392 standard cells after the ECO stage, 77,779 with fill counted by the Vt check | 22, 8b6eaaf |
+| Outline | 1.5:1, long side north-south | 133.38 x 200.07 um die (26,685 um²), 24,985 um² core | 22, 8b6eaaf |
+| Utilisation | 46% at the floorplan | 46.9% at the floorplan, 54.2% after placement (own outline check) | 22, 8b6eaaf |
+| SLVT share | at most 35% of cells | 1.2% (915 of 77,779) | 22, 8b6eaaf |
+| Electrical | Liberty slew limit 320 ps, a buffer at each switching port | worst slew 301.5 ps at SS, 273.7 ps at TT, 289.1 ps at FF (`electrical` passed, 13 of 13 items) | 22, 8b6eaaf |
+| Power | full-load power of the workload window | 88.8 mW (run 22; run 17's split: SRAMs 69.8 mW, clock 4.1 mW, leakage 1.4 mW) | 22, 8b6eaaf |
+| Idle power | at most 15% of full load | 13.6% (2.229 of 16.380 mW of standard cells, extracted wires; own check) | 22, 8b6eaaf |
+| IR drop | within 2.5% per rail | 2.47% on VSS (17.3 mV), 2.06% on VDD | 22, 8b6eaaf |
+| Register skew | within 80 ps | 70.9 ps at SS over 9,973 registers, 51.3 ps at FF (own check, extracted wires) | 22, 8b6eaaf |
+| Product rules | padding, trunks on M5 to M7, every fourth M6/M7 track free | all three pass on the final database, the router's patches counted: 0 of 365 trunk nets leave M5 to M7, 0 of 23,966 cells without a free site, no shape on a reserved track (runs 17 and 19, counted so: 1 of 365 trunk nets, 0.287 um from its pin) | 22, 8b6eaaf |
+| Routing | clean | passed, 6 of 6 items, no violation (run 17: 33; run 18: 4; run 19: 1, between two trunk nets; run 21: 12) | 22, 8b6eaaf |
+| DRC | clean on the deck's windows | passed, 3 of 3 items (run 17: 5 markers of M3.S.6); the deck on 59 of 294 windows | 22, 8b6eaaf |
+| LVS | traced | passed, 7 of 7 items (run 21: one short between two trunk nets) | 22, 8b6eaaf |
+| Sign-off | SIGNOFF PASS at 900 MHz | **SIGNOFF PASS**, 27 checks, both modes, on a build carried on from run 17's, not from a clean checkout | 22, 5946928 (pending list; same build) |
+| Sign-off from a clean checkout, last pass | SIGNOFF PASS at 900 MHz | SIGNOFF PASS, 27 checks, both modes, on a database that breaks the trunk rule on 295 of 365 nets | 12, 9910e9a |
 
 The run numbers are those of the run table. Run 17 is `make signoff` from
 a clean checkout (`runs/release.rst`); runs 18 and 19 carried its build on
 from the repair stage (run record *Clock trunks on M5 to M7*, section
-8.6). Run 19's sign-off run with `--record` wrote `runs/signoff.csv`.
+8.6). Runs 20 to 22 are in section 8.7 of that record and in the run
+table. Run 22's second sign-off run, with `--record`, wrote
+`runs/signoff.csv`.
 
 ## What is closed and what is open
 
@@ -94,36 +99,47 @@ Closed:
   floorplan, power grid, placement, clock tree, routing (clock trunks
   first), a repair stage (slew split, trunks FIXED), a keep-out stage
   (slew split at SS and FF, signal nets routed again clear of the trunks'
-  via stacks, a check round with the trunks FIXED), an ECO stage, fill
-  and GDS, one OpenROAD or Yosys script a stage;
-- the three product rules on a routed, filled database that passes setup,
-  hold, slew, IR drop, skew, idle power, SLVT share, outline and scan
-  shift, and sign-off's `drc` and `electrical` (run 19);
+  via stacks, a check round with the trunks FIXED), a mend stage (trunk
+  nets routed again where they come close to another trunk or leave their
+  access window with a patch), an ECO stage, fill and GDS, one OpenROAD
+  or Yosys script a stage;
+- `SIGNOFF PASS` in both modes with the three product rules and every own
+  check passing on the same database, run 22 (run 17's build carried
+  on; not a clean checkout, see Open);
 - the hand-off views (`make views`) and their read-back check, built and
-  passing on run 17's database (release 1.0) and again on run 19's, and
-  the integration notes (`doc/integration.rst`, release 1.0);
+  passing on run 17's database (release 1.0) and again on runs 19 and 22,
+  and the integration notes (`doc/integration.rst`, release 1.0);
 - the project's own checks (`scripts/run_checks.sh`), each seen to fail on a
-  bad input (`tests/cases/`, `runs/checks.rst`);
+  bad input (`tests/cases/`, `runs/checks.rst`); the rules report now
+  counts the router's patches (case `trunk_patch`);
 - `make test` from a clean clone of commit 7141699 with an empty `HOME`
   (`.ci/run`, exit 0, 14 minutes).
 
 Open:
 
-- sign-off: run 19 gives `SIGNOFF OPEN` on `routing`, one corner spacing
-  violation on M4 between two clock trunk nets of one clock gate's
-  subtree (`clknet_0_u_line_cam.clk_line[22]` and
-  `u_line_cam.clk_line[22]`), which the trunk steps left and no later
-  stage routes again (`signoff/pending`; run record *Clock trunks on M5
-  to M7*, section 8.6). The next step is to route one of the two trunks
-  again under the trunk steps' windows with the other FIXED.
-- a release from a clean checkout with the keep-out stage: runs 18 and 19
-  carried run 17's build on from the repair stage, and no `make signoff`
-  from an empty build folder has yet run the keep-out stage; release 1.0
-  (run 17) does not meet the release bars (`signoff run --release`:
-  `SIGNOFF FAIL` on `routing` and `drc`).
-- the keep-out stage's check round routes with the trunks FIXED and no
-  keep-out: in run 19 it moved `_051138_` to within 20 nm of a trunk
-  shape on M2 to M4 (sign-off reports nothing there).
+- a `make signoff` from an empty build folder through the mend stage:
+  run 20 started so at a10f47e, its keep-out stage was killed for memory
+  and started again at 5946928, and it had not ended when this was
+  written. Until one passes, the issue's bar is not met and there is no
+  new release; release 1.0 (run 17) does not meet the release bars
+  (`signoff run --release`: `SIGNOFF FAIL` on `routing` and `drc`), and
+  counted with patches its database breaks the trunk rule on one net.
+- the hand-off views and integration notes are still release 1.0's; they
+  are to be written again from the clean run's database.
+- the mend stage gave three of eight trunk nets their old wires back in
+  run 22 (`u_line_cam.clk_line[41]` and `delaynet_3_clk` failed their
+  route, `clknet_1_0__leaf_clk_check` stood too close to a wire given
+  back); those three pairs stay within spacing plus margin, and sign-off
+  reports none of them.
+- the route and keep-out stages' shape lists and held copies of the
+  trunks leave out the router's patches (`signal_shapes` and
+  `hold_routed_net` walk the paths only); changing them rebuilds the
+  route stage, so it waits for a clean run.
+- the keep-out and mend stages' check rounds route with the trunks FIXED
+  and no keep-out; in run 22 the check round changed 9 nets that no
+  session selected (sign-off reports nothing at them), and the router's
+  check sees neither corner spacing against the trunks nor trunk against
+  trunk.
 - the route and repair stages read the SPEF once for both corners; on
   run 18's database a session that did so gave net6809's far loads
   306.7 ps at worst, where the SPEF read for each corner gave 326.4 ps at
@@ -142,7 +158,7 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 | Command | What it does |
 |---|---|
 | `make test` | the test command that CI runs: reference model cases, then `signoff` on the lock, design, bench, coverage and mutants, the flow through placement, the early sign-off run and the floorplan check |
-| `make place`, `make cts`, `make groute`, `make route`, `make repair`, `make keepout`, `make eco`, `make finish` | the flow into `build/bantry_vsu/`, one OpenROAD script a stage, each saving its database; `route` routes the clock trunk nets first and then the signal nets, each detailed route in a session of its own; `repair` first splits each net whose wire takes a load past 304 ps (a buffer drives the far half of its loads), then routes again the split nets and the signal nets left in violation, in up to three rounds, with the trunk wires marked FIXED so that the router checks every rule against them; `keepout` splits each net over 304 ps at SS or FF, routes again every signal net within reach of a trunk's via stack on M2 to M4 with the trunks held and their shapes there grown by a keep-out margin (9 nm on M2 and M3, 24 nm on M4), and ends with a check round that routes with the trunks FIXED; `eco` swaps cells to SLVT for slew and setup on extracted parasitics |
+| `make place`, `make cts`, `make groute`, `make route`, `make repair`, `make keepout`, `make mend`, `make eco`, `make finish` | the flow into `build/bantry_vsu/`, one OpenROAD script a stage, each saving its database; `route` routes the clock trunk nets first and then the signal nets, each detailed route in a session of its own; `repair` first splits each net whose wire takes a load past 304 ps (a buffer drives the far half of its loads), then routes again the split nets and the signal nets left in violation, in up to three rounds, with the trunk wires marked FIXED so that the router checks every rule against them; `keepout` splits each net over 304 ps at SS or FF, routes again every signal net within reach of a trunk's via stack on M2 to M4 with the trunks held and their shapes there grown by a keep-out margin (9 nm on M2 and M3, 24 nm on M4), and ends with a check round that routes with the trunks FIXED; `mend` routes again one trunk net of each pair whose shapes below M5 stand within spacing plus margin of each other, and each trunk with a patch outside its access window, with every other net held, keeps a new wire only if it is clean, then routes again the signal nets next to the new shapes and ends with a check round; `eco` swaps cells to SLVT for slew and setup on extracted parasitics |
 | `make views`, `make check-views` | the hand-off views in `build/bantry_vsu/views/` (GDS, LEF abstract, func Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes, rules report), and their read-back check |
 | `make signoff` | the flow to GDS, then the full `signoff` run in both modes (its output in `build/signoff/full.log`) beside the views and the project's own checks (`scripts/run_checks.sh`, four at a time) |
 | `make clock-latency` | the clock insertion latency at the registers and SRAMs at SS, TT and FF, one session a corner, on the views' SPEF (`build/bantry_vsu/reports/clock_latency_*.txt`), for the integration notes |
