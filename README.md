@@ -28,8 +28,8 @@ rules and every own check pass on the same database: 0 of 365 trunk nets
 off M5 to M7 with the router's patches counted, register skew 70.9 ps at
 SS, idle power 13.6%, SLVT 1.2%, scan shift on all eight chains. Run 22
 is **not a build from a clean checkout**: the stages up to keep-out are
-run 17's and 19's, so it is not a release, and the issue's bar (one `make
-signoff` from an empty build folder) is not met yet. Run 20, `make
+run 17's and 19's, so it is not a release, and the bar of one `make signoff` from an
+empty build folder is not met yet. Run 20, `make
 signoff` from an empty build folder (started at a10f47e, carried on at
 5946928 after its keep-out stage was killed for memory), was in its
 keep-out stage when this was written.
@@ -42,8 +42,9 @@ violations at trunk shapes and `drc` with 5 M3.S.6 markers failed), and
 so does `signoff run --release` on the same build. The hand-off views and
 integration notes are those of release 1.0.
 
-Run 12 (commit 9910e9a) remains the last `SIGNOFF PASS` in both modes,
-on a database that breaks the trunk rule on 295 of 365 nets
+Run 12 (commit 9910e9a) remains the last `SIGNOFF PASS` in both modes
+from a clean checkout, on a database that breaks the trunk rule on 295
+of 365 nets
 (`runs/clean_build.rst`).
 
 RTL freeze: the RTL is frozen at commit e21532b. Later RTL changes need a
@@ -120,8 +121,7 @@ Open:
 - a `make signoff` from an empty build folder through the mend stage:
   run 20 started so at a10f47e, its keep-out stage was killed for memory
   and started again at 5946928, and it had not ended when this was
-  written. Until one passes, the issue's bar is not met and there is no
-  new release; release 1.0 (run 17) does not meet the release bars
+  written. Until one passes there is no new release; release 1.0 (run 17) does not meet the release bars
   (`signoff run --release`: `SIGNOFF FAIL` on `routing` and `drc`), and
   counted with patches its database breaks the trunk rule on one net.
 - the hand-off views and integration notes are still release 1.0's; they
