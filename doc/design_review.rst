@@ -88,8 +88,9 @@ stage (run 19) one corner between two trunk nets is left. That corner was
 a patch, a rectangle that the router adds to a via landing, which the
 flow's shape lists left out; counted with patches, the rules report also
 finds one trunk net of 365 off its access window on runs 17 and 19. After
-the mend stage (run 22, run 17's build carried on) the routing check
-finds no violation and the rules pass with patches counted.
+the mend stage (run 20 from an empty build folder, and run 22 on run
+17's build) the routing check finds no violation, sign-off passes and the
+rules pass with patches counted.
 
 .. csv-table::
    :header: "Id", "Severity", "Failing case", "Fix, or reason for none", "Covered by", "Status"
@@ -100,4 +101,4 @@ finds no violation and the rules pass with patches counted.
    "H3", "medium", "Setup +14.9 ps, hold +7.4 ps, skew 78.2 of 80 ps, IR drop 2.47 of 2.5% and slew 318.3 of 320 ps leave little room, and moving the trunks changes latency, skew and the routing of everything else.", "Every figure is read again on the database with the new trunk routing. Runs 14 and 15 moved slew past its limit (331.7 ps at SS on three long nets); the repair stage's slew split (a buffer drives the far half of the loads of each net over 304 ps) mended it. On run 17's final database: setup +11.7 ps at SS, hold +9.9 ps at FF, register skew 69.6 ps at SS (own check), IR drop 2.47%, worst slew 299.8 ps at SS.", "Sign-off and own checks on run 17 (run record *Release 1.0*)", "fixed"
    "H4", "medium", "The README called the block signed off while a product rule fails on that database.", "The status line now gives the command's verdict and says that the block is not done while the rule is open.", "README", "fixed"
    "H5", "low", "The IR figure is stated against 2 mW per SRAM, but the power check reports 69.8 mW for the ten SRAMs.", "The IR check takes each SRAM at about 6.98 mW, the model's 4.98 mW plus the configured 2 mW, so its figure is 3.5 times the SRAM current the requirements assume. The records and the integration notes say so. No run at 2 mW per SRAM was made.", "Bantry-VSU Integration Notes, section 3.2", "documented"
-   "H6", "high", "Run 17, with the trunks FIXED while the repair stage routed, left 33 corner spacing violations between trunk and signal shapes in the sign-off's routing check, 5 of them also DRC markers (M3.S.6); the flow's router reported none.", "The hypothesis that the FIXED mark hid them was tested and not borne out: the router reports none with the trunks FIXED or ROUTED. A keep-out stage now routes again every signal net within reach of a trunk's via stack on M2 to M4, with the trunks held and their shapes there grown by 9 nm (M2, M3) and 24 nm (M4), splits nets over 304 ps at SS or FF first, and ends with a check round with the trunks FIXED. Run 19: drc and electrical pass, routing has 1 violation left, a corner on M4 between two trunk nets of one clock gate's subtree, from a patch that the trunk steps did not see. A mend stage after the keep-out routes again one trunk of each pair within spacing plus margin and each trunk with a patch outside its access window, with every other net held; run 22 (run 17's build carried on): routing, lvs and drc pass.", "Sign-off of runs 18, 19, 21 and 22, ``routing``, ``lvs`` and ``drc`` (run record *Clock trunks on M5 to M7*, sections 8.6 and 8.7); not yet on a build from an empty folder", "fixed in run 22"
+   "H6", "high", "Run 17, with the trunks FIXED while the repair stage routed, left 33 corner spacing violations between trunk and signal shapes in the sign-off's routing check, 5 of them also DRC markers (M3.S.6); the flow's router reported none.", "The hypothesis that the FIXED mark hid them was tested and not borne out: the router reports none with the trunks FIXED or ROUTED. A keep-out stage now routes again every signal net within reach of a trunk's via stack on M2 to M4, with the trunks held and their shapes there grown by 9 nm (M2, M3) and 24 nm (M4), splits nets over 304 ps at SS or FF first, and ends with a check round with the trunks FIXED. Run 19: drc and electrical pass, routing has 1 violation left, a corner on M4 between two trunk nets of one clock gate's subtree, from a patch that the trunk steps did not see. A mend stage after the keep-out routes again one trunk of each pair within spacing plus margin and each trunk with a patch outside its access window, with every other net held; run 22 (run 17's build carried on): routing, lvs and drc pass.", "Sign-off of runs 18 to 22, ``routing``, ``lvs`` and ``drc`` (run record *Clock trunks on M5 to M7*, sections 8.6 and 8.7); run 20, ``make signoff`` from an empty build folder: SIGNOFF PASS", "fixed"

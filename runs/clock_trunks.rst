@@ -854,12 +854,29 @@ um apart; the route stage's log was the same but for times. Its keep-out stage w
 in round 3 at 03:58 UTC by the kernel's out-of-memory killer (the router
 at 17.6 GB), while run 22's sign-off and own checks ran beside it; it was
 started again from the repaired database with ``make signoff`` at commit
-5946928 and had not ended when this record was written.
+5946928 (``make signoff THREADS=8 ROUTE_THREADS=12``, 04:15 UTC). Its
+keep-out rounds gave the same counts as run 19's at every iteration
+(round 3: 4 violations left, 2,957 s). The mend stage, at 12 threads,
+did what it did in run 22 at 6: new wires on the same 5 trunk nets, the
+old ones given back to the same 3, 12 signal nets routed again to 0
+violations, the check session 0 violations and 0 trunk wires changed.
+ECO: setup +7.6 ps at SS, hold +8.6 ps at FF, no swap.
 
-What is left: a build from an empty folder through the mend stage
-(run 20), and three trunk pairs within spacing plus margin whose nets
+Run 20's sign-off (inside ``make signoff``, ``--record``): ``SIGNOFF PASS
+bantry_vsu: 27 passed``, both modes; ``routing`` 6 of 6 items. Setup
+``func`` +7.6 ps at SS, +239.0 at TT, +313.5 at FF; ``shift`` +855.6 ps;
+hold +21.8, +14.6 and +9.4 ps; worst slew 301.5 ps at SS, 289.1 at FF; IR
+drop 2.47% on VSS, 2.06% on VDD; power 88.79 mW, the same figures as run
+22. Own checks on the same database: rules pass (0 of 365 trunk nets off
+M5 to M7, patches counted), register skew 70.9 ps at SS and 51.3 ps at FF,
+SLVT 1.2%, scan shift on all eight chains, views, reset and outline pass;
+the power check had not ended when this was written.
+
+What is left: three trunk pairs within spacing plus margin whose nets
 kept their old wires (``u_line_cam.clk_line[41]``, ``delaynet_3_clk``
-and ``clknet_1_0__leaf_clk_check``), which sign-off does not report.
+and ``clknet_1_0__leaf_clk_check``), which sign-off does not report; and
+a release from run 20's build (the release check, the views record and
+the integration notes), not made yet.
 
 9. What was not done
 ====================

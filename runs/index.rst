@@ -28,6 +28,7 @@ Run  Commit   Stage   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  
 17   80cfdf5  final   +11.7     0         +9.9       0         33   —           Release 1.0
 18   8bb349e  final   +7.2      0         +9.5       0         4    —           Clock trunks on M5 to M7
 19   ace6b7e  final   +7.8      0         +9.6       0         1    —           Clock trunks on M5 to M7
+20   5946928  final   +7.6      0         +9.4       0         0    —           Clock trunks on M5 to M7
 21   38dd786  final   +7.7      0         +9.2       0         12   —           Clock trunks on M5 to M7
 22   8b6eaaf  final   +7.6      0         +9.4       0         0    —           Clock trunks on M5 to M7
 ===  =======  ======  ========  ========  =========  ========  ===  ==========  ============================
@@ -63,5 +64,6 @@ the stage's first version; run 22, with its fixes, none. Run 20 is a
 keep-out stage was killed for memory in its third round (the kernel's
 out-of-memory killer took the router at 17.6 GB while run 22's sign-off
 and own checks ran beside it) and started again from
-the repair stage at commit 5946928; it has no row until it ends. The
+the repaired database with ``make signoff`` at commit 5946928:
+``SIGNOFF PASS``, 27 checks, both modes, with the own checks passing. The
 records are in this folder under the titles named.

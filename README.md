@@ -17,22 +17,20 @@ placed block, with the units in colour, is in `runs/layout.png`.
 
 ## Status
 
-The best database is run 22's: run 17's build carried on from the
-keep-out stage through the new mend stage, ECO, finish, the views and
-sign-off (`make signoff` at commit 8b6eaaf), and signed off again on the
-same build with the pending list of commit 5946928, which is empty. The
-sign-off command gives **`SIGNOFF PASS bantry_vsu: 27 passed`** in both
-modes (the first run, inside `make signoff`, failed only on its stale
-pending row, under which `routing` found nothing). The three product
-rules and every own check pass on the same database: 0 of 365 trunk nets
-off M5 to M7 with the router's patches counted, register skew 70.9 ps at
-SS, idle power 13.6%, SLVT 1.2%, scan shift on all eight chains. Run 22
-is **not a build from a clean checkout**: the stages up to keep-out are
-run 17's and 19's, so it is not a release, and the bar of one `make signoff` from an
-empty build folder is not met yet. Run 20, `make
-signoff` from an empty build folder (started at a10f47e, carried on at
-5946928 after its keep-out stage was killed for memory), was in its
-keep-out stage when this was written.
+The best database is run 20's: one `make signoff` from an empty build
+folder (`build/` linked to an empty folder, a fresh clone of commit
+a10f47e through the repair stage, carried on at commit 5946928 from the
+keep-out stage after that stage was killed for memory). The sign-off
+command gives **`SIGNOFF PASS bantry_vsu: 27 passed`** in both modes at
+900 MHz, and the three product rules and every own check that had ended
+pass on the same database: 0 of 365 trunk nets off M5 to M7 with the
+router's patches counted, register skew 70.9 ps at SS, SLVT 1.2%, scan
+shift on all eight chains, views, reset and outline (the idle power check
+had not ended when this was written; run 22, the same figures on run 17's
+build carried on, read 13.6%). Run 22 (run 17's build carried on through
+the mend stage) gave the same figures and `SIGNOFF PASS` too. No release
+has been made from run 20's build yet: `signoff run --release` has not
+run on it, and its views stay in its build folder.
 
 Release 1.0 is run 17: one `make signoff` from a clean checkout with
 `build/` linked to an empty folder, started on commit 7a9a324 and carried
@@ -42,7 +40,7 @@ violations at trunk shapes and `drc` with 5 M3.S.6 markers failed), and
 so does `signoff run --release` on the same build. The hand-off views and
 integration notes are those of release 1.0.
 
-Run 12 (commit 9910e9a) remains the last `SIGNOFF PASS` in both modes
+Run 12 (commit 9910e9a) was the previous `SIGNOFF PASS` in both modes
 from a clean checkout, on a database that breaks the trunk rule on 295
 of 365 nets
 (`runs/clean_build.rst`).
@@ -55,36 +53,36 @@ run (the run table is `runs/index.rst`) and the commit of its inputs.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps uncertainty | +7.6 ps in `func` at SS, +239.0 ps at TT, +313.5 ps at FF; `shift` +855.6 ps at SS | 22, 8b6eaaf |
-| Hold | no negative slack at any corner | +21.8 ps at SS, +14.6 ps at TT, +9.4 ps at FF, both modes | 22, 8b6eaaf |
+| Main clock, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps uncertainty | +7.6 ps in `func` at SS, +239.0 ps at TT, +313.5 ps at FF; `shift` +855.6 ps at SS | 20 and 22, 5946928 and 8b6eaaf |
+| Hold | no negative slack at any corner | +21.8 ps at SS, +14.6 ps at TT, +9.4 ps at FF, both modes | 20 and 22, 5946928 and 8b6eaaf |
 | Clock slew, port skew | 60 ps at TT; port registers near the mean arrival | `clocks` passed, 16 of 16 items (run 22); figures read in run 17: clock slew 59.9 ps at TT, skew 70.3 ps, port skew 36.9 ps, `clk` latency 319.6 ps at SS | 19, ace6b7e; 17, 80cfdf5 |
 | Store rate | 100 stores per 100 cycles offered | 100 | 19 (bench), e21532b RTL |
 | Violation latency | at most 6 cycles | 6 | 19 (bench), e21532b RTL |
 | Coverage | 90% of lines and branches | 100% of 405 lines, 100% of 171 branches | 17 (bench), e21532b RTL; `coverage` passed again in 19 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 7, 25 and 105 | 22, e21532b RTL |
-| Gate simulation | bench passes on both netlists | passed, 24 of 24 items | 22, 8b6eaaf |
-| Cells | about 50,000 placed | 64,919 synthesised; 77,392 standard cells after the ECO stage, 77,779 with fill counted by the Vt check | 22, 8b6eaaf |
-| Outline | 1.5:1, long side north-south | 133.38 x 200.07 um die (26,685 um²), 24,985 um² core | 22, 8b6eaaf |
-| Utilisation | 46% at the floorplan | 46.9% at the floorplan, 54.2% after placement (own outline check) | 22, 8b6eaaf |
-| SLVT share | at most 35% of cells | 1.2% (915 of 77,779) | 22, 8b6eaaf |
-| Electrical | Liberty slew limit 320 ps, a buffer at each switching port | worst slew 301.5 ps at SS, 273.7 ps at TT, 289.1 ps at FF (`electrical` passed, 13 of 13 items) | 22, 8b6eaaf |
-| Power | full-load power of the workload window | 88.8 mW (run 22; run 17's split: SRAMs 69.8 mW, clock 4.1 mW, leakage 1.4 mW) | 22, 8b6eaaf |
-| Idle power | at most 15% of full load | 13.6% (2.229 of 16.380 mW of standard cells, extracted wires; own check) | 22, 8b6eaaf |
-| IR drop | within 2.5% per rail | 2.47% on VSS (17.3 mV), 2.06% on VDD | 22, 8b6eaaf |
-| Register skew | within 80 ps | 70.9 ps at SS over 9,973 registers, 51.3 ps at FF (own check, extracted wires) | 22, 8b6eaaf |
-| Product rules | padding, trunks on M5 to M7, every fourth M6/M7 track free | all three pass on the final database, the router's patches counted: 0 of 365 trunk nets leave M5 to M7, 0 of 23,966 cells without a free site, no shape on a reserved track (runs 17 and 19, counted so: 1 of 365 trunk nets, 0.287 um from its pin) | 22, 8b6eaaf |
-| Routing | clean | passed, 6 of 6 items, no violation (run 17: 33; run 18: 4; run 19: 1, between two trunk nets; run 21: 12) | 22, 8b6eaaf |
-| DRC | clean on the deck's windows | passed, 3 of 3 items (run 17: 5 markers of M3.S.6); the deck on 59 of 294 windows | 22, 8b6eaaf |
-| LVS | traced | passed, 7 of 7 items (run 21: one short between two trunk nets) | 22, 8b6eaaf |
-| Sign-off | SIGNOFF PASS at 900 MHz | **SIGNOFF PASS**, 27 checks, both modes, on a build carried on from run 17's, not from a clean checkout | 22, 5946928 (pending list; same build) |
-| Sign-off from a clean checkout, last pass | SIGNOFF PASS at 900 MHz | SIGNOFF PASS, 27 checks, both modes, on a database that breaks the trunk rule on 295 of 365 nets | 12, 9910e9a |
+| Gate simulation | bench passes on both netlists | passed, 24 of 24 items | 20 and 22, 5946928 and 8b6eaaf |
+| Cells | about 50,000 placed | 64,919 synthesised; 77,392 standard cells after the ECO stage, 77,779 with fill counted by the Vt check | 20 and 22, 5946928 and 8b6eaaf |
+| Outline | 1.5:1, long side north-south | 133.38 x 200.07 um die (26,685 um²), 24,985 um² core | 20 and 22, 5946928 and 8b6eaaf |
+| Utilisation | 46% at the floorplan | 46.9% at the floorplan, 54.2% after placement (own outline check) | 20 and 22, 5946928 and 8b6eaaf |
+| SLVT share | at most 35% of cells | 1.2% (915 of 77,779) | 20 and 22, 5946928 and 8b6eaaf |
+| Electrical | Liberty slew limit 320 ps, a buffer at each switching port | worst slew 301.5 ps at SS, 273.7 ps at TT, 289.1 ps at FF (`electrical` passed, 13 of 13 items) | 20 and 22, 5946928 and 8b6eaaf |
+| Power | full-load power of the workload window | 88.8 mW (run 22; run 17's split: SRAMs 69.8 mW, clock 4.1 mW, leakage 1.4 mW) | 20 and 22, 5946928 and 8b6eaaf |
+| Idle power | at most 15% of full load | 13.6% (2.229 of 16.380 mW of standard cells, extracted wires; own check; run 20's had not ended) | 22, 8b6eaaf |
+| IR drop | within 2.5% per rail | 2.47% on VSS (17.3 mV), 2.06% on VDD | 20 and 22, 5946928 and 8b6eaaf |
+| Register skew | within 80 ps | 70.9 ps at SS over 9,973 registers, 51.3 ps at FF (own check, extracted wires) | 20 and 22, 5946928 and 8b6eaaf |
+| Product rules | padding, trunks on M5 to M7, every fourth M6/M7 track free | all three pass on the final database, the router's patches counted: 0 of 365 trunk nets leave M5 to M7, 0 of 23,966 cells without a free site, no shape on a reserved track (runs 17 and 19, counted so: 1 of 365 trunk nets, 0.287 um from its pin) | 20 and 22, 5946928 and 8b6eaaf |
+| Routing | clean | passed, 6 of 6 items, no violation (run 17: 33; run 18: 4; run 19: 1, between two trunk nets; run 21: 12) | 20 and 22, 5946928 and 8b6eaaf |
+| DRC | clean on the deck's windows | passed, 3 of 3 items (run 17: 5 markers of M3.S.6); the deck on 59 of 294 windows | 20 and 22, 5946928 and 8b6eaaf |
+| LVS | traced | passed, 7 of 7 items (run 21: one short between two trunk nets) | 20 and 22, 5946928 and 8b6eaaf |
+| Sign-off | SIGNOFF PASS at 900 MHz | **SIGNOFF PASS**, 27 checks, both modes, from an empty build folder (run 20); also on run 17's build carried on (run 22) | 20, 5946928; 22, 5946928 (pending list) |
+| Sign-off, earlier pass | SIGNOFF PASS at 900 MHz | SIGNOFF PASS, 27 checks, both modes, on a database that breaks the trunk rule on 295 of 365 nets | 12, 9910e9a |
 
 The run numbers are those of the run table. Run 17 is `make signoff` from
 a clean checkout (`runs/release.rst`); runs 18 and 19 carried its build on
 from the repair stage (run record *Clock trunks on M5 to M7*, section
 8.6). Runs 20 to 22 are in section 8.7 of that record and in the run
-table. Run 22's second sign-off run, with `--record`, wrote
-`runs/signoff.csv`.
+table. Run 20's sign-off run, with `--record`, wrote `runs/signoff.csv`
+(the same figures as run 22's second sign-off run).
 
 ## What is closed and what is open
 
@@ -105,8 +103,8 @@ Closed:
   access window with a patch), an ECO stage, fill and GDS, one OpenROAD
   or Yosys script a stage;
 - `SIGNOFF PASS` in both modes with the three product rules and every own
-  check passing on the same database, run 22 (run 17's build carried
-  on; not a clean checkout, see Open);
+  check that had ended passing on the same database, from an empty build
+  folder (run 20), and on run 17's build carried on (run 22);
 - the hand-off views (`make views`) and their read-back check, built and
   passing on run 17's database (release 1.0) and again on runs 19 and 22,
   and the integration notes (`doc/integration.rst`, release 1.0);
@@ -118,12 +116,12 @@ Closed:
 
 Open:
 
-- a `make signoff` from an empty build folder through the mend stage:
-  run 20 started so at a10f47e, its keep-out stage was killed for memory
-  and started again at 5946928, and it had not ended when this was
-  written. Until one passes there is no new release; release 1.0 (run 17) does not meet the release bars
-  (`signoff run --release`: `SIGNOFF FAIL` on `routing` and `drc`), and
-  counted with patches its database breaks the trunk rule on one net.
+- a release from run 20's build: `signoff run --release`, the release
+  record and the integration notes have not been made from it; release
+  1.0 (run 17) does not meet the release bars (`signoff run --release`:
+  `SIGNOFF FAIL` on `routing` and `drc`), and counted with patches its
+  database breaks the trunk rule on one net.
+- run 20's idle power check had not ended when this was written.
 - the hand-off views and integration notes are still release 1.0's; they
   are to be written again from the clean run's database.
 - the mend stage gave three of eight trunk nets their old wires back in
