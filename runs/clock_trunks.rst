@@ -869,8 +869,8 @@ hold +21.8, +14.6 and +9.4 ps; worst slew 301.5 ps at SS, 289.1 at FF; IR
 drop 2.47% on VSS, 2.06% on VDD; power 88.79 mW, the same figures as run
 22. Own checks on the same database: rules pass (0 of 365 trunk nets off
 M5 to M7, patches counted), register skew 70.9 ps at SS and 51.3 ps at FF,
-SLVT 1.2%, scan shift on all eight chains, views, reset and outline pass;
-the power check had not ended when this was written.
+idle power 13.6% (2.229 of 16.380 mW), SLVT 1.2%, scan shift on all
+eight chains, views, reset and outline pass; ``make signoff`` exited 0.
 
 What is left: three trunk pairs within spacing plus margin whose nets
 kept their old wires (``u_line_cam.clk_line[41]``, ``delaynet_3_clk``

@@ -65,5 +65,5 @@ keep-out stage was killed for memory in its third round (the kernel's
 out-of-memory killer took the router at 17.6 GB while run 22's sign-off
 and own checks ran beside it) and started again from
 the repaired database with ``make signoff`` at commit 5946928:
-``SIGNOFF PASS``, 27 checks, both modes, with the own checks passing. The
+``SIGNOFF PASS``, 27 checks, both modes, with every own check passing. The
 records are in this folder under the titles named.

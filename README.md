@@ -22,12 +22,11 @@ folder (`build/` linked to an empty folder, a fresh clone of commit
 a10f47e through the repair stage, carried on at commit 5946928 from the
 keep-out stage after that stage was killed for memory). The sign-off
 command gives **`SIGNOFF PASS bantry_vsu: 27 passed`** in both modes at
-900 MHz, and the three product rules and every own check that had ended
-pass on the same database: 0 of 365 trunk nets off M5 to M7 with the
-router's patches counted, register skew 70.9 ps at SS, SLVT 1.2%, scan
-shift on all eight chains, views, reset and outline (the idle power check
-had not ended when this was written; run 22, the same figures on run 17's
-build carried on, read 13.6%). Run 22 (run 17's build carried on through
+900 MHz, and the three product rules and every own check pass on the
+same database: 0 of 365 trunk nets off M5 to M7 with the router's patches
+counted, register skew 70.9 ps at SS, idle power 13.6%, SLVT 1.2%, scan
+shift on all eight chains, views, reset and outline; `make signoff`
+exited 0. Run 22 (run 17's build carried on through
 the mend stage) gave the same figures and `SIGNOFF PASS` too. No release
 has been made from run 20's build yet: `signoff run --release` has not
 run on it, and its views stay in its build folder.
@@ -67,7 +66,7 @@ run (the run table is `runs/index.rst`) and the commit of its inputs.
 | SLVT share | at most 35% of cells | 1.2% (915 of 77,779) | 20 and 22, 5946928 and 8b6eaaf |
 | Electrical | Liberty slew limit 320 ps, a buffer at each switching port | worst slew 301.5 ps at SS, 273.7 ps at TT, 289.1 ps at FF (`electrical` passed, 13 of 13 items) | 20 and 22, 5946928 and 8b6eaaf |
 | Power | full-load power of the workload window | 88.8 mW (run 22; run 17's split: SRAMs 69.8 mW, clock 4.1 mW, leakage 1.4 mW) | 20 and 22, 5946928 and 8b6eaaf |
-| Idle power | at most 15% of full load | 13.6% (2.229 of 16.380 mW of standard cells, extracted wires; own check; run 20's had not ended) | 22, 8b6eaaf |
+| Idle power | at most 15% of full load | 13.6% (2.229 of 16.380 mW of standard cells, extracted wires; own check) | 20 and 22, 5946928 and 8b6eaaf |
 | IR drop | within 2.5% per rail | 2.47% on VSS (17.3 mV), 2.06% on VDD | 20 and 22, 5946928 and 8b6eaaf |
 | Register skew | within 80 ps | 70.9 ps at SS over 9,973 registers, 51.3 ps at FF (own check, extracted wires) | 20 and 22, 5946928 and 8b6eaaf |
 | Product rules | padding, trunks on M5 to M7, every fourth M6/M7 track free | all three pass on the final database, the router's patches counted: 0 of 365 trunk nets leave M5 to M7, 0 of 23,966 cells without a free site, no shape on a reserved track (runs 17 and 19, counted so: 1 of 365 trunk nets, 0.287 um from its pin) | 20 and 22, 5946928 and 8b6eaaf |
@@ -103,8 +102,8 @@ Closed:
   access window with a patch), an ECO stage, fill and GDS, one OpenROAD
   or Yosys script a stage;
 - `SIGNOFF PASS` in both modes with the three product rules and every own
-  check that had ended passing on the same database, from an empty build
-  folder (run 20), and on run 17's build carried on (run 22);
+  check passing on the same database, from an empty build folder (run
+  20), and on run 17's build carried on (run 22);
 - the hand-off views (`make views`) and their read-back check, built and
   passing on run 17's database (release 1.0) and again on runs 19 and 22,
   and the integration notes (`doc/integration.rst`, release 1.0);
@@ -121,7 +120,6 @@ Open:
   1.0 (run 17) does not meet the release bars (`signoff run --release`:
   `SIGNOFF FAIL` on `routing` and `drc`), and counted with patches its
   database breaks the trunk rule on one net.
-- run 20's idle power check had not ended when this was written.
 - the hand-off views and integration notes are still release 1.0's; they
   are to be written again from the clean run's database.
 - the mend stage gave three of eight trunk nets their old wires back in
