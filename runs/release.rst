@@ -468,3 +468,24 @@ The patch extends ``delaynet_15_clk``'s M4 landing at (51.276, 173.856) um
 rule holds on release 1.0's database rest on the report without
 patches. The mend stage (run record *Clock trunks on M5 to M7*, section
 8.7) routes such a net again.
+
+11. Run 20 and the release bars
+===============================
+
+Run 20 is one ``make signoff`` from an empty build folder: a fresh clone
+of commit a10f47e built through the repair stage, carried on at commit
+5946928 from the keep-out stage (run record *Clock trunks on M5 to M7*,
+section 8.7). Its sign-off gives ``SIGNOFF PASS bantry_vsu: 27 passed``
+and every own check passes on its database. ``signoff run --release``
+on the same build, with its own ``--out``, started at 06:27 UTC, gave::
+
+   SIGNOFF PASS bantry_vsu: 28 passed; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults
+
+``lock`` was not applicable because the build's clone has no copy of
+the locked limits beside it; ``record`` passed, 22 of 22 items, against
+that clone's ``runs/signoff.csv`` (the file committed from run 20). The
+release record proper (views, their checks and the integration notes
+for run 20's database) is not written yet; ``doc/integration.rst``
+still describes release 1.0.
+

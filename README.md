@@ -27,9 +27,12 @@ same database: 0 of 365 trunk nets off M5 to M7 with the router's patches
 counted, register skew 70.9 ps at SS, idle power 13.6%, SLVT 1.2%, scan
 shift on all eight chains, views, reset and outline; `make signoff`
 exited 0. Run 22 (run 17's build carried on through
-the mend stage) gave the same figures and `SIGNOFF PASS` too. No release
-has been made from run 20's build yet: `signoff run --release` has not
-run on it, and its views stay in its build folder.
+the mend stage) gave the same figures and `SIGNOFF PASS` too. `signoff run --release`
+on run 20's build, with its own `--out`, gives `SIGNOFF PASS bantry_vsu:
+28 passed` (the release bars; `lock` not applicable in that build's
+clone, which has no copy of the locked limits beside it). The release
+record and the integration notes for run 20 are not written yet: they
+still describe release 1.0, and run 20's views stay in its build folder.
 
 Release 1.0 is run 17: one `make signoff` from a clean checkout with
 `build/` linked to an empty folder, started on commit 7a9a324 and carried
@@ -115,11 +118,10 @@ Closed:
 
 Open:
 
-- a release from run 20's build: `signoff run --release`, the release
-  record and the integration notes have not been made from it; release
-  1.0 (run 17) does not meet the release bars (`signoff run --release`:
-  `SIGNOFF FAIL` on `routing` and `drc`), and counted with patches its
-  database breaks the trunk rule on one net.
+- the release record and integration notes for run 20's build, which
+  passes `signoff run --release`; release 1.0 (run 17) does not meet the
+  release bars, and counted with patches its database breaks the trunk
+  rule on one net.
 - the hand-off views and integration notes are still release 1.0's; they
   are to be written again from the clean run's database.
 - the mend stage gave three of eight trunk nets their old wires back in
