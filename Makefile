@@ -18,7 +18,7 @@ SDC      := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/func.sdc constraints/ports.tcl
 COMMON   := flow/common.tcl
 
-.PHONY: all synth floorplan pdn place cts groute route repair keepout mend eco finish views model refmodel test bench early check-floorplan picture picture-routed checks check-views clock-latency bad-inputs signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts groute route repair keepout mend eco finish views model refmodel test bench early check-floorplan picture picture-routed checks check-views block-figures clock-latency bad-inputs signoff clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -46,7 +46,7 @@ KEEPOUT_IN   := $(COMMON) flow/route_keepout.tcl flow/route_keepout_access.sh fl
 MEND_IN      := $(COMMON) flow/route_mend.tcl flow/route_keepout.tcl flow/route_repair.tcl flow/trunk_route.tcl flow/wire_type.tcl flow/rules.tcl scripts/wire_shapes.tcl scripts/wire_patches.tcl $(FLOW_SDC)
 ECO_IN       := $(COMMON) flow/eco.tcl flow/eco_apply.tcl $(FLOW_SDC)
 FINISH_IN    := $(COMMON) flow/finish.tcl flow/stream_gds.py
-VIEWS_IN     := $(COMMON) flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl flow/rules.tcl scripts/rules_report.tcl scripts/wire_shapes.tcl scripts/wire_patches.tcl flow/wire_type.tcl $(SDC) constraints/ports.tcl
+VIEWS_IN     := $(COMMON) flow/views.tcl flow/release.tcl flow/views_sdc.tcl flow/views_model.tcl flow/rules.tcl scripts/rules_report.tcl scripts/wire_shapes.tcl scripts/wire_patches.tcl flow/wire_type.tcl $(SDC) constraints/ports.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_IN)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_IN)))
@@ -176,6 +176,11 @@ $(VIEWS): $(BUILD)/6_final.gds $(BUILD)/views.hash
 # Every view read back in a fresh session
 check-views: $(BUILD)/6_final.odb
 	BUILD=$(BUILD) scripts/check_views.tcl $(BUILD)/6_final.odb
+
+# Outline, pin, supply and reserved-track figures of the routed block
+# (reports/block_figures.txt), for the integration notes
+block-figures: $(BUILD)/6_final.odb
+	BUILD=$(BUILD) scripts/block_figures.tcl $(BUILD)/6_final.odb
 
 # Clock insertion latency at the registers for the integration notes, at
 # SS, TT and FF on the views' SPEF (reports/clock_latency_*.txt)

@@ -9,6 +9,7 @@ set platform $::env(PLATFORM_DIR)
 set mode     $::env(VIEWS_MODE)
 set corner   $::env(VIEWS_CORNER)
 set views    $build/views
+source flow/release.tcl
 set scratch  $build/views_work
 
 # ----------------------------------------------------------------------------
@@ -38,3 +39,4 @@ read_sdc $scratch/${mode}_model.sdc
 
 write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design \
   $views/${design}_${mode}_$corner.lib
+prepend_line $views/${design}_${mode}_$corner.lib "/* [view_banner "timing model of mode $mode at [string toupper $corner]"] */"

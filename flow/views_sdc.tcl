@@ -2,6 +2,7 @@
 # views_sdc.tcl : one mode's constraints as the block is timed
 # ============================================================================
 source flow/common.tcl
+source flow/release.tcl
 
 set mode    $::env(VIEWS_MODE)
 set views   $build/views
@@ -34,6 +35,7 @@ foreach clock {clk ring_clk} {
   }
 }
 close $sdc
+prepend_line $views/${design}_$mode.sdc "# [view_banner "constraints of mode $mode"]"
 
 # ----------------------------------------------------------------------------
 # Constraints of the timing models
