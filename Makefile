@@ -18,7 +18,7 @@ SDC      := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/func.sdc constraints/ports.tcl
 COMMON   := flow/common.tcl
 
-.PHONY: all synth floorplan pdn place cts groute route repair keepout mend eco finish views model refmodel test bench early check-floorplan picture picture-routed checks check-views block-figures clock-latency bad-inputs signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts groute route repair keepout mend eco finish views model refmodel test bench early check-floorplan picture picture-routed checks check-views block-figures paths top-route clock-latency bad-inputs signoff clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -176,6 +176,18 @@ $(VIEWS): $(BUILD)/6_final.gds $(BUILD)/views.hash
 # Every view read back in a fresh session
 check-views: $(BUILD)/6_final.odb
 	BUILD=$(BUILD) scripts/check_views.tcl $(BUILD)/6_final.odb
+
+# Worst paths of both modes at SS and FF on the sign-off's parasitics, or
+# the views' SPEF when those are older than the database
+# (reports/paths_*.txt)
+paths: $(BUILD)/6_final.odb
+	BUILD=$(BUILD) scripts/path_report.tcl $(BUILD)/6_final.odb
+
+# One copy of the committed abstract routed to from a small top die
+# (top_route/top_route.txt); TOP_LEF names another abstract
+TOP_LEF ?= views/bantry_vsu.lef
+top-route:
+	BUILD=$(BUILD) scripts/top_route.tcl $(TOP_LEF)
 
 # Outline, pin, supply and reserved-track figures of the routed block
 # (reports/block_figures.txt), for the integration notes

@@ -53,7 +53,8 @@ The block is a rectangle of 133.380 um by 200.070 um, 1.5:1 with the long
 side north-south (run 12). The core, 129.060 um by 193.590 um, lies 2.160 um
 inside the east and west edges and 3.240 um inside the north and south edges.
 The margins hold the pin escapes and no cells. The ten SRAMs stand in two
-columns of five at the east side, flush with the south edge of the core, the
+columns of five at the east side, 0.024 um above the south edge of the core
+on the M4 grid, the
 west column mirrored (``MY``) from x = 90.450 um and the east column
 unmirrored from x = 122.850 um, both from y = 3.264 um to y = 143.392 um, with
 a channel of 24.04 um between them (run 12). The floorplan and its
@@ -118,7 +119,8 @@ M8     VDD   horizontal  0.200       10.800      y 4.050 to 187.650   18      x 
 M8     VSS   horizontal  0.200       10.800      y 9.720 to 193.320   18      x 6.896 to 131.376
 =====  ====  ==========  ==========  ==========  ===================  ======  ===================
 
-Each M9 strap sits on every twelfth M7 track, clear of the reserved ones.
+The M9 straps are centred on every 60th M7 track (tracks 60 to 2,040), none
+of them a reserved track (``make block-figures`` on run 23's placed database).
 The grid design is given in the Bantry-VSU Specification, section 8.4. The
 core must feed all 34 M9 straps, since the block's figure of section 3.2
 assumes each strap held at the supply along its whole length.

@@ -31,6 +31,7 @@ Run  Commit   Stage   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  
 20   5946928  final   +7.6      0         +9.4       0         0    —           Clock trunks on M5 to M7
 21   38dd786  final   +7.7      0         +9.2       0         12   —           Clock trunks on M5 to M7
 22   8b6eaaf  final   +7.6      0         +9.4       0         0    —           Clock trunks on M5 to M7
+23   9d58443  route   +11.5     0         +4.7       0         8    —           Release 1.1
 ===  =======  ======  ========  ========  =========  ========  ===  ==========  ============================
 
 Area is the cell area with the macros (2,341 um2) and, after placement, the
@@ -65,5 +66,10 @@ keep-out stage was killed for memory in its third round (the kernel's
 out-of-memory killer took the router at 17.6 GB while run 22's sign-off
 and own checks ran beside it) and started again from
 the repaired database with ``make signoff`` at commit 5946928:
-``SIGNOFF PASS``, 27 checks, both modes, with every own check passing. The
-records are in this folder under the titles named.
+``SIGNOFF PASS``, 27 checks, both modes, with every own check passing.
+Run 23, the release run of release 1.1, is ``make signoff`` from a fresh
+clone of 9d58443 with the locked limits beside it; it repeated run 17's
+figures to the end of the signal route (its row gives the route stage's
+flow figures, and its DRC column the router's 8 violations left) and was
+stopped in the repair stage. The records are in this folder under the
+titles named.

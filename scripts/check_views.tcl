@@ -180,6 +180,136 @@ proc step_netlist_pg {views} {
   dict set ::result macros $macros
 }
 
+# Drawn shapes of the block on M1 to M7 against the abstract's pins and
+# obstructions. The drawn shapes come from an abstract without bloat,
+# written after the block's own obstructions are removed, since those only
+# steer its router and hold no metal.
+proc rect_minus {a cutters} {
+  set pieces [list $a]
+  foreach cutter $cutters {
+    lassign $cutter bx0 by0 bx1 by1
+    set left {}
+    foreach piece $pieces {
+      lassign $piece ax0 ay0 ax1 ay1
+      if {$bx0 >= $ax1 || $bx1 <= $ax0 || $by0 >= $ay1 || $by1 <= $ay0} {
+        lappend left $piece
+        continue
+      }
+      set low  [expr {max($ay0, $by0)}]
+      set high [expr {min($ay1, $by1)}]
+      if {$by0 > $ay0} {
+        lappend left [list $ax0 $ay0 $ax1 $by0]
+      }
+      if {$by1 < $ay1} {
+        lappend left [list $ax0 $by1 $ax1 $ay1]
+      }
+      if {$bx0 > $ax0} {
+        lappend left [list $ax0 $low $bx0 $high]
+      }
+      if {$bx1 < $ax1} {
+        lappend left [list $bx1 $low $ax1 $high]
+      }
+    }
+    set pieces $left
+  }
+  return $pieces
+}
+
+proc step_cover {views database} {
+  set layers {M1 M2 M3 M4 M5 M6 M7}
+  read_db $database
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set file [file rootname $::env(VIEWS_RESULT)].lef
+  write_abstract_lef -bloat_factor 0 $file
+
+  set drawn [dict create]
+  set channel [open $file r]
+  set section ""
+  set layer_name ""
+  while {[gets $channel line] >= 0} {
+    if {$line eq "  OBS"} {
+      set section obstructions
+    } elseif {$section eq "obstructions" && $line eq "  END"} {
+      break
+    } elseif {$section eq "obstructions"} {
+      if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+        if {$layer_name in $layers} {
+          dict lappend drawn $layer_name [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+        }
+      } elseif {![regexp {^\s*LAYER (\S+) ;} $line -> layer_name]} {
+        close $channel
+        error "unparsed line in $file: $line"
+      }
+    }
+  }
+  close $channel
+
+  puts VIEWS_MARK
+  read_lef $views/$::design.lef
+  set master [[ord::get_db] findMaster $::design]
+  if {$master eq "NULL"} {
+    error "the LEF has no macro $::design"
+  }
+  set covers [dict create]
+  set boxes  [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] in $layers} {
+      dict lappend covers [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  # Covering rectangles are filed by the 2 um tiles that they touch.
+  set size [expr {2 * $dbu}]
+  foreach layer_name $layers {
+    set index [dict create]
+    if {[dict exists $covers $layer_name]} {
+      foreach rect [dict get $covers $layer_name] {
+        lassign $rect x0 y0 x1 y1
+        for {set column [expr {$x0 / $size}]} {$column <= $x1 / $size} {incr column} {
+          for {set row [expr {$y0 / $size}]} {$row <= $y1 / $size} {incr row} {
+            dict lappend index "$column $row" $rect
+          }
+        }
+      }
+    }
+    set shapes    [expr {[dict exists $drawn $layer_name] ? [dict get $drawn $layer_name] : {}}]
+    set uncovered {}
+    foreach rect $shapes {
+      lassign $rect x0 y0 x1 y1
+      set nearby {}
+      for {set column [expr {$x0 / $size}]} {$column <= $x1 / $size} {incr column} {
+        for {set row [expr {$y0 / $size}]} {$row <= $y1 / $size} {incr row} {
+          if {[dict exists $index "$column $row"]} {
+            lappend nearby {*}[dict get $index "$column $row"]
+          }
+        }
+      }
+      set inside 0
+      foreach cover $nearby {
+        lassign $cover cx0 cy0 cx1 cy1
+        if {$cx0 <= $x0 && $cy0 <= $y0 && $cx1 >= $x1 && $cy1 >= $y1} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside && [llength [rect_minus $rect [lsort -unique $nearby]]] > 0} {
+        lappend uncovered $rect
+      }
+    }
+    dict set ::result cover $layer_name [list [llength $shapes] [llength $uncovered] [lindex $uncovered 0]]
+  }
+}
+
 proc step_sdc {views mode} {
   read_cell_liberty ss
   read_verilog $views/$::design.v
@@ -553,6 +683,31 @@ if {![dict exists $lef obstructions]} {
 }
 conclude lef_tracks $faults \
   "obstructions on M1 to M7, none on the [llength [dict get $reserved M6 centres]] reserved M6 and [llength [dict get $reserved M7 centres]] reserved M7 tracks"
+
+# Every drawn shape of the block on M1 to M7 must lie under a pin or an
+# obstruction, or a top router could draw over it.
+set step   [run_step cover openroad [list $views $input]]
+set cover  [dict get $step data]
+set faults [section_faults $step view]
+set total  0
+if {![dict exists $cover cover]} {
+  lappend faults "the drawn shapes were not compared"
+} else {
+  dict for {layer_name counts} [dict get $cover cover] {
+    lassign $counts count missed first
+    incr total $count
+    detail "$layer_name: $count drawn shapes, $missed outside every pin and obstruction"
+    if {$count == 0} {
+      lappend faults "no drawn shape on $layer_name"
+    }
+    if {$missed > 0} {
+      lassign $first x0 y0 x1 y1
+      lappend faults [format "%d of %d drawn %s shapes outside every pin and obstruction, first (%.3f, %.3f) to (%.3f, %.3f)" \
+        $missed $count $layer_name [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+    }
+  }
+}
+conclude lef_cover $faults "all $total drawn shapes on M1 to M7 lie under a pin or an obstruction"
 
 # ----------------------------------------------------------------------------
 # Timing models

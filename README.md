@@ -15,134 +15,129 @@ block is implemented flat on ASAP7 at 900 MHz as `bantry_vsu`.
 The picture shows M4 to M7 of the routed block of run 22 (`make picture-routed`). The
 placed block, with the units in colour, is in `runs/layout.png`.
 
-## Status
+## Release 1.1
 
-The best database is run 20's: one `make signoff` from an empty build
-folder (`build/` linked to an empty folder, a fresh clone of commit
-a10f47e through the repair stage, carried on at commit 5946928 from the
-keep-out stage after that stage was killed for memory). The sign-off
-command gives **`SIGNOFF PASS bantry_vsu: 27 passed`** in both modes at
-900 MHz, and the three product rules and every own check pass on the
-same database: 0 of 365 trunk nets off M5 to M7 with the router's patches
-counted, register skew 70.9 ps at SS, idle power 13.6%, SLVT 1.2%, scan
-shift on all eight chains, views, reset and outline; `make signoff`
-exited 0. Run 22 (run 17's build carried on through
-the mend stage) gave the same figures and `SIGNOFF PASS` too. `signoff run --release`
-on run 20's build, with its own `--out`, gives `SIGNOFF PASS bantry_vsu:
-28 passed` (the release bars; `lock` not applicable in that build's
-clone, which has no copy of the locked limits beside it). The release
-record and the integration notes for run 20 are not written yet: they
-still describe release 1.0, and run 20's views stay in its build folder.
+Release 1.1 is not built yet. Its release run, run 23, is `make signoff
+THREADS=8 ROUTE_THREADS=12` in a fresh clone of commit 9d58443 with
+`build/` linked to an empty folder and the locked limits beside the clone.
+At every stage that it finished it gave the figures of run 17, which run
+20 also gave (the same placement but for the orientation of a few cells,
+the same global-route figures and the same router violation counts). It
+ran slower than run 17 (signal route 127 minutes against 79) and was
+stopped in its repair
+stage, before GDS and sign-off, because a full build takes longer than
+the time that was left for it (`runs/release_1_1.rst`). Until a release
+run passes, no commit of the project is known to sign off from its own
+checkout.
 
-Release 1.0 is run 17: one `make signoff` from a clean checkout with
-`build/` linked to an empty folder, started on commit 7a9a324 and carried
-on at 08d611c and 80cfdf5 (`runs/release.rst`). Its sign-off gives
-`SIGNOFF FAIL` (25 checks passed; `routing` with 33 corner spacing
-violations at trunk shapes and `drc` with 5 M3.S.6 markers failed), and
-so does `signoff run --release` on the same build. The hand-off views and
-integration notes are those of release 1.0.
+The last database with `SIGNOFF PASS` is run 20's: one `make signoff` from
+an empty build folder (a fresh clone of commit a10f47e through the repair
+stage, carried on at commit 5946928 from the keep-out stage after that
+stage was killed for memory). Its sign-off gives `SIGNOFF PASS bantry_vsu:
+27 passed` in both modes at 900 MHz, every own check passes on the same
+database, and `signoff run --release` on its build gives `SIGNOFF PASS
+bantry_vsu: 28 passed` with `lock` not applicable. Run 20's build folder
+no longer exists, and its views were not committed.
 
-Run 12 (commit 9910e9a) was the previous `SIGNOFF PASS` in both modes
-from a clean checkout, on a database that breaks the trunk rule on 295
-of 365 nets
-(`runs/clean_build.rst`).
+Release 1.0 is run 17, which does not meet the release bars
+(`runs/release.rst`).
 
 RTL freeze: the RTL is frozen at commit e21532b. Later RTL changes need a
 reason from a report, a review or a failing test.
 
-Targets of the specification against measured results. Each figure names its
-run (the run table is `runs/index.rst`) and the commit of its inputs.
+## Targets
+
+The targets of the specification are listed below against the figures of
+run 20 (commit 5946928), the last build with `SIGNOFF PASS`, from its
+sign-off run and the project's own checks on its final database, unless
+another run is named. Run 22 gave the same sign-off figures on run 17's
+build carried on.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps uncertainty | +7.6 ps in `func` at SS, +239.0 ps at TT, +313.5 ps at FF; `shift` +855.6 ps at SS | 20 and 22, 5946928 and 8b6eaaf |
-| Hold | no negative slack at any corner | +21.8 ps at SS, +14.6 ps at TT, +9.4 ps at FF, both modes | 20 and 22, 5946928 and 8b6eaaf |
+| Main clock, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps uncertainty | +7.6 ps in `func` at SS, +239.0 ps at TT, +313.5 ps at FF; `shift` +855.6 ps at SS | 20 |
+| Hold | no negative slack at any corner | +21.8 ps at SS, +14.6 ps at TT, +9.4 ps at FF, both modes | 20 |
 | Clock slew, port skew | 60 ps at TT; port registers near the mean arrival | `clocks` passed, 16 of 16 items (run 22); figures read in run 17: clock slew 59.9 ps at TT, skew 70.3 ps, port skew 36.9 ps, `clk` latency 319.6 ps at SS | 19, ace6b7e; 17, 80cfdf5 |
 | Store rate | 100 stores per 100 cycles offered | 100 | 19 (bench), e21532b RTL |
 | Violation latency | at most 6 cycles | 6 | 19 (bench), e21532b RTL |
 | Coverage | 90% of lines and branches | 100% of 405 lines, 100% of 171 branches | 17 (bench), e21532b RTL; `coverage` passed again in 19 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 7, 25 and 105 | 22, e21532b RTL |
-| Gate simulation | bench passes on both netlists | passed, 24 of 24 items | 20 and 22, 5946928 and 8b6eaaf |
-| Cells | about 50,000 placed | 64,919 synthesised; 77,392 standard cells after the ECO stage, 77,779 with fill counted by the Vt check | 20 and 22, 5946928 and 8b6eaaf |
-| Outline | 1.5:1, long side north-south | 133.38 x 200.07 um die (26,685 um²), 24,985 um² core | 20 and 22, 5946928 and 8b6eaaf |
-| Utilisation | 46% at the floorplan | 46.9% at the floorplan, 54.2% after placement (own outline check) | 20 and 22, 5946928 and 8b6eaaf |
-| SLVT share | at most 35% of cells | 1.2% (915 of 77,779) | 20 and 22, 5946928 and 8b6eaaf |
-| Electrical | Liberty slew limit 320 ps, a buffer at each switching port | worst slew 301.5 ps at SS, 273.7 ps at TT, 289.1 ps at FF (`electrical` passed, 13 of 13 items) | 20 and 22, 5946928 and 8b6eaaf |
-| Power | full-load power of the workload window | 88.8 mW (run 22; run 17's split: SRAMs 69.8 mW, clock 4.1 mW, leakage 1.4 mW) | 20 and 22, 5946928 and 8b6eaaf |
-| Idle power | at most 15% of full load | 13.6% (2.229 of 16.380 mW of standard cells, extracted wires; own check) | 20 and 22, 5946928 and 8b6eaaf |
-| IR drop | within 2.5% per rail | 2.47% on VSS (17.3 mV), 2.06% on VDD | 20 and 22, 5946928 and 8b6eaaf |
-| Register skew | within 80 ps | 70.9 ps at SS over 9,973 registers, 51.3 ps at FF (own check, extracted wires) | 20 and 22, 5946928 and 8b6eaaf |
-| Product rules | padding, trunks on M5 to M7, every fourth M6/M7 track free | all three pass on the final database, the router's patches counted: 0 of 365 trunk nets leave M5 to M7, 0 of 23,966 cells without a free site, no shape on a reserved track (runs 17 and 19, counted so: 1 of 365 trunk nets, 0.287 um from its pin) | 20 and 22, 5946928 and 8b6eaaf |
-| Routing | clean | passed, 6 of 6 items, no violation (run 17: 33; run 18: 4; run 19: 1, between two trunk nets; run 21: 12) | 20 and 22, 5946928 and 8b6eaaf |
-| DRC | clean on the deck's windows | passed, 3 of 3 items (run 17: 5 markers of M3.S.6); the deck on 59 of 294 windows | 20 and 22, 5946928 and 8b6eaaf |
-| LVS | traced | passed, 7 of 7 items (run 21: one short between two trunk nets) | 20 and 22, 5946928 and 8b6eaaf |
+| Gate simulation | bench passes on both netlists | passed, 24 of 24 items | 20 |
+| Cells | about 50,000 placed | 64,919 synthesised; 77,392 standard cells after the ECO stage, 77,779 with fill counted by the Vt check | 20 |
+| Outline | 1.5:1, long side north-south | 133.38 x 200.07 um die (26,685 um²), 24,985 um² core | 20 |
+| Utilisation | 46% at the floorplan | 46.9% at the floorplan, 54.2% after placement (own outline check) | 20 |
+| SLVT share | at most 35% of cells | 1.2% (915 of 77,779) | 20 |
+| Electrical | Liberty slew limit 320 ps, a buffer at each switching port | worst slew 301.5 ps at SS, 273.7 ps at TT, 289.1 ps at FF (`electrical` passed, 13 of 13 items) | 20 |
+| Power | full-load power of the workload window | 88.8 mW (run 22; run 17's split: SRAMs 69.8 mW, clock 4.1 mW, leakage 1.4 mW) | 20 |
+| Idle power | at most 15% of full load | 13.6% (2.229 of 16.380 mW of standard cells, extracted wires; own check) | 20 |
+| IR drop | within 2.5% per rail | 2.47% on VSS (17.3 mV), 2.06% on VDD | 20 |
+| Register skew | within 80 ps | 70.9 ps at SS over 9,973 registers, 51.3 ps at FF (own check, extracted wires) | 20 |
+| Product rules | padding, trunks on M5 to M7, every fourth M6/M7 track free | all three pass on the final database, the router's patches counted: 0 of 365 trunk nets leave M5 to M7, 0 of 23,966 cells without a free site, no shape on a reserved track (runs 17 and 19, counted so: 1 of 365 trunk nets, 0.287 um from its pin) | 20 |
+| Routing | clean | passed, 6 of 6 items, no violation (run 17: 33; run 18: 4; run 19: 1, between two trunk nets; run 21: 12) | 20 |
+| DRC | clean on the deck's windows | passed, 3 of 3 items (run 17: 5 markers of M3.S.6); the deck on 59 of 294 windows | 20 |
+| LVS | traced | passed, 7 of 7 items (run 21: one short between two trunk nets) | 20 |
 | Sign-off | SIGNOFF PASS at 900 MHz | **SIGNOFF PASS**, 27 checks, both modes, from an empty build folder (run 20); also on run 17's build carried on (run 22) | 20, 5946928; 22, 5946928 (pending list) |
 | Sign-off, earlier pass | SIGNOFF PASS at 900 MHz | SIGNOFF PASS, 27 checks, both modes, on a database that breaks the trunk rule on 295 of 365 nets | 12, 9910e9a |
 
-The run numbers are those of the run table. Run 17 is `make signoff` from
-a clean checkout (`runs/release.rst`); runs 18 and 19 carried its build on
-from the repair stage (run record *Clock trunks on M5 to M7*, section
-8.6). Runs 20 to 22 are in section 8.7 of that record and in the run
-table. Run 20's sign-off run, with `--record`, wrote `runs/signoff.csv`
-(the same figures as run 22's second sign-off run).
 
 ## What is closed and what is open
 
 Closed:
 
-- the specification, interface and review documents (`doc/`), with both
-  design reviews in the review table;
+- the specification, interface and review documents (`doc/`), with the
+  design reviews and the hand-off review in the review table;
 - the Murphi models of the protocol and the pipeline (`make model`);
 - the whole RTL at full size with 24 checker entries, frozen as above;
-- the self-checking testbench with its reference model (twelve runs), with
-  coverage and mutants in CI;
+- the self-checking testbench with its reference model, with coverage and
+  mutants in CI;
 - the constraints of both modes and the flow through synthesis, scan,
   floorplan, power grid, placement, clock tree, routing (clock trunks
-  first), a repair stage (slew split, trunks FIXED), a keep-out stage
-  (slew split at SS and FF, signal nets routed again clear of the trunks'
-  via stacks, a check round with the trunks FIXED), a mend stage (trunk
-  nets routed again where they come close to another trunk or leave their
-  access window with a patch), an ECO stage, fill and GDS, one OpenROAD
-  or Yosys script a stage;
+  first), repair, keep-out and mend stages, ECO, fill and GDS, one
+  OpenROAD or Yosys script a stage;
 - `SIGNOFF PASS` in both modes with the three product rules and every own
-  check passing on the same database, from an empty build folder (run
-  20), and on run 17's build carried on (run 22);
-- the hand-off views (`make views`) and their read-back check, built and
-  passing on run 17's database (release 1.0) and again on runs 19 and 22,
-  and the integration notes (`doc/integration.rst`, release 1.0);
-- the project's own checks (`scripts/run_checks.sh`), each seen to fail on a
-  bad input (`tests/cases/`, `runs/checks.rst`); the rules report now
-  counts the router's patches (case `trunk_patch`);
-- `make test` from a clean clone of commit 7141699 with an empty `HOME`
-  (`.ci/run`, exit 0, 14 minutes).
+  check passing on one database from an empty build folder (run 20);
+- the project's own checks (`scripts/run_checks.sh`), each seen to fail on
+  a bad input (`tests/cases/`, `runs/checks.rst`);
 
 Open:
 
-- the release record and integration notes for run 20's build, which
-  passes `signoff run --release`; release 1.0 (run 17) does not meet the
-  release bars, and counted with patches its database breaks the trunk
-  rule on one net.
-- the hand-off views and integration notes are still release 1.0's; they
-  are to be written again from the clean run's database.
-- the mend stage gave three of eight trunk nets their old wires back in
-  run 22 (`u_line_cam.clk_line[41]` and `delaynet_3_clk` failed their
-  route, `clknet_1_0__leaf_clk_check` stood too close to a wire given
-  back); those three pairs stay within spacing plus margin, and sign-off
-  reports none of them.
+- release 1.1: a `make signoff` of the release candidate from a fresh
+  clone that reaches GDS and `SIGNOFF PASS`, its views committed in
+  `views/` with `[[rebuilt]]` entries, `signoff run --release` with `lock`
+  and `rebuilt` applied, and the integration notes and release record
+  written from that run. `doc/integration.rst` is laid out for release
+  1.1, with the figures that need the release run still to be filled in.
+- runs do not repeat bit for bit: `optimize_mirroring` in the placement
+  session flips a few cells differently from run to run (17,431 to
+  17,433 of about 17,430). Run in a session of its own on the written
+  database it repeated in four of four sessions. The change moves every
+  later stage, so it waits for the next full rebuild.
+- the abstract's pin access: the abstract as `make views` wrote it until
+  now, taken from run 23's routed database, stops the top-level route test
+  (`make top-route`) with `DRT-0073` (no access point for
+  `dr_data[161]`). `flow/views.tcl` now cuts the M4 and M5 obstructions
+  back by 0.072 um around each pin and gives each pin the wire behind it
+  as port shapes, and `make check-views` checks that every block shape
+  stays covered (case `views_uncovered`). Neither that check nor its
+  case has a recorded run yet, and the top-level route test on the new
+  abstract had not ended when this was written, so the change is not yet
+  shown to work.
+- the worst-path report (`make paths`) ran on run 23's routed database
+  before repair (worst `func` setup path at SS +11.5 ps, from
+  `u_prefix_sum` to `u_line_cam`, 18 logic levels, 19.7% wire delay; 99
+  of the 100 worst setup endpoints in `u_line_cam`), not yet on a final
+  database.
+- the mend stage gave three of eight trunk nets their old wires back
+  (`u_line_cam.clk_line[41]`, `delaynet_3_clk`,
+  `clknet_1_0__leaf_clk_check`); those three pairs stay within spacing
+  plus margin, and sign-off reports none of them.
 - the route and keep-out stages' shape lists and held copies of the
-  trunks leave out the router's patches (`signal_shapes` and
-  `hold_routed_net` walk the paths only); changing them rebuilds the
-  route stage, so it waits for a clean run.
+  trunks leave out the router's patches; changing them rebuilds the
+  route stage, so it waits for the next full rebuild.
 - the keep-out and mend stages' check rounds route with the trunks FIXED
-  and no keep-out; in run 22 the check round changed 9 nets that no
-  session selected (sign-off reports nothing at them), and the router's
-  check sees neither corner spacing against the trunks nor trunk against
-  trunk.
-- the route and repair stages read the SPEF once for both corners; on
-  run 18's database a session that did so gave net6809's far loads
-  306.7 ps at worst, where the SPEF read for each corner gave 326.4 ps at
-  FF as sign-off did, so their FF figures are taken to leave out the
-  wires. The ECO and keep-out stages now read it for each corner.
+  and no keep-out, so the router's check sees neither corner spacing
+  against the trunks nor trunk against trunk.
+- the route and repair stages read the SPEF once for both corners.
 - surviving mutants 7, 25 and 105 are explained in `runs/bench.rst`, not
   caught.
 
@@ -159,9 +154,10 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 | `make place`, `make cts`, `make groute`, `make route`, `make repair`, `make keepout`, `make mend`, `make eco`, `make finish` | the flow into `build/bantry_vsu/`, one OpenROAD script a stage, each saving its database; `route` routes the clock trunk nets first and then the signal nets, each detailed route in a session of its own; `repair` first splits each net whose wire takes a load past 304 ps (a buffer drives the far half of its loads), then routes again the split nets and the signal nets left in violation, in up to three rounds, with the trunk wires marked FIXED so that the router checks every rule against them; `keepout` splits each net over 304 ps at SS or FF, routes again every signal net within reach of a trunk's via stack on M2 to M4 with the trunks held and their shapes there grown by a keep-out margin (9 nm on M2 and M3, 24 nm on M4), and ends with a check round that routes with the trunks FIXED; `mend` routes again one trunk net of each pair whose shapes below M5 stand within spacing plus margin of each other, and each trunk with a patch outside its access window, with every other net held, keeps a new wire only if it is clean, then routes again the signal nets next to the new shapes and ends with a check round; `eco` swaps cells to SLVT for slew and setup on extracted parasitics |
 | `make views`, `make check-views` | the hand-off views in `build/bantry_vsu/views/` (GDS, LEF abstract, func Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes, rules report), and their read-back check |
 | `make signoff` | the flow to GDS, then the full `signoff` run in both modes (its output in `build/signoff/full.log`) beside the views and the project's own checks (`scripts/run_checks.sh`, four at a time) |
+| `make paths`, `make top-route`, `make block-figures` | the worst paths of both modes at SS and FF (`reports/paths_*.txt`); one copy of the abstract (`views/bantry_vsu.lef`, or `TOP_LEF`) routed to from a small top die with top nets over the reserved M6 and M7 tracks; the outline, pin, supply and reserved-track figures of a database |
 | `make clock-latency` | the clock insertion latency at the registers and SRAMs at SS, TT and FF, one session a corner, on the views' SPEF (`build/bantry_vsu/reports/clock_latency_*.txt`), for the integration notes |
 | `make model` | the Murphi models and their pre-fix variants (outside CI, about 10 minutes) |
 | `make picture`, `make picture-routed` | the layout pictures under `runs/` |
 
-`THREADS` (8) sets the threads of every stage but the detailed routes, which run at `ROUTE_THREADS` (12); both are pinned so that a run repeats. A stage reruns only when the content of its inputs changes. `build/` may be a
+`THREADS` (8) sets the threads of every stage but the detailed routes, which run at `ROUTE_THREADS` (12); both are pinned, and runs still differ in the orientation of a few cells after placement (`runs/release_1_1.rst`, section 9). A stage reruns only when the content of its inputs changes. `build/` may be a
 link to a cache folder. `BUILD=build/NAME` gives a run a folder of its own.
