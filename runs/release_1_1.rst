@@ -131,7 +131,12 @@ Of the 100 worst setup endpoints at SS, 99 are in ``u_line_cam`` (the
 line-address CAM's registers) and one in ``u_order_check``. The capture register is clocked 70.5 ps earlier than
 the launch register, so the skew costs this path most of its margin. The
 next thing to try is to balance the tree for the ``u_line_cam`` line
-registers against the ``u_prefix_sum`` registers that feed them.
+registers against the ``u_prefix_sum`` registers that feed them. On the
+same database the worst ``func`` hold path at FF had +10.0 ps, the worst
+``shift`` setup path at SS +872.9 ps and the worst ``shift`` hold path at
+FF +17.3 ps. The script stopped with status 1 on each bad input tried: a
+missing SPEF, a missing database, and a SPEF of another database (three
+drivers partly annotated).
 
 ``make top-route`` (``scripts/top_route.tcl``) on the abstract that
 ``flow/views.tcl`` wrote until now, taken from the same database, stopped

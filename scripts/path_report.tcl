@@ -47,11 +47,14 @@ if {![file exists $input]} {
   stop "database $input does not exist"
 }
 if {$spef eq ""} {
-  set spef build/signoff/full/parasitics/$tag.spef
-  set wires "$spef (sign-off extraction)"
-  if {![file exists $spef] || [file mtime $spef] < [file mtime $input]} {
-    set spef $::env(BUILD)/views/bantry_vsu.spef
-    set wires "$spef (hand-off views)"
+  set spef $::env(BUILD)/views/bantry_vsu.spef
+  set wires "$spef (hand-off views)"
+  foreach extracted [glob -nocomplain build/signoff/full/parasitics/*.spef] {
+    if {[string equal -nocase [file rootname [file tail $extracted]] $corner]
+        && [file mtime $extracted] >= [file mtime $input]} {
+      set spef $extracted
+      set wires "$spef (sign-off extraction)"
+    }
   }
 } else {
   set wires $spef
