@@ -146,11 +146,14 @@ in pin access::
    FAIL top_route      detailed routing stopped with DRT-0073
 
 The merged obstructions on M4 cover the pin and the wire behind it. The
-abstract writer now cuts the M4 and M5 obstructions back by 0.072 um
-around each pin and adds the wire of the pin's net behind it as port
-shapes (``FLW-0076``: 951 pins on M4, 218 on M5; ``FLW-0077``: 1,301 wire
-shapes, 2 min 10 s, 1.2 GB). The top-level route on that abstract was at
-30% of its first detailed-routing iteration, with 0 violations, after 21
-minutes when run 23 was stopped, and has no verdict. The coverage check in
-``scripts/check_views.tcl`` and the bad-input cases ``views_uncovered`` and
-``pin_covered`` have no recorded run.
+abstract writer now cuts the M4 and M5 obstructions back by 0.072 um (the
+layer's spacing to wide metal) around each pin and gives the pin's own
+wire inside the cut-out as port shapes (``FLW-0076``: 951 pins on M4, 218
+on M5; ``FLW-0077``: 1,301 shapes, 2 min 10 s, 1.2 GB). On the abstract so
+written from the same database the test passed: 1,169 block pins and 16
+top nets on reserved M6 and M7 tracks over the block routed, 0 violations
+(3 min 34 s, 1.9 GB, 3 threads). The bad-input case ``pin_covered`` (one
+pin under an obstruction on its own layer) failed the test as it should,
+and ``views_uncovered`` failed the new coverage item ``lef_cover`` of
+``scripts/check_views.tcl``, which passed on the new abstract (2,582,953
+drawn shapes). None of this ran on a final database.

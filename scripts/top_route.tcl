@@ -3,21 +3,28 @@
 # top_route.tcl : top-level routing to the block from its abstract
 # ============================================================================
 # restart under openroad \
-out="${BUILD:-build/bantry_vsu}/top_route"; mkdir -p "$out" && rm -f "$out/top_route.txt" && env TOP_ROUTE_LEF="${1:-${TOP_ROUTE_LEF:-views/bantry_vsu.lef}}" TOP_ROUTE_DIR="$out" openroad -exit -no_init -no_splash -threads "${THREADS:-3}" -log "$out/top_route.log" "$0"; status=$?; grep -q '^PASS ' "$out/top_route.txt" 2> /dev/null && [ $status -eq 0 ] && exit 0; grep -q '^FAIL ' "$out/top_route.txt" 2> /dev/null || echo "FAIL top_route  openroad stopped with status $status before a verdict, see $out/top_route.log"; exit 1
+out="${BUILD:-build/bantry_vsu}/top_route"; mkdir -p "$out" && rm -f "$out/top_route.txt" && env TOP_ROUTE_LEF="${1:-${TOP_ROUTE_LEF:-views/bantry_vsu.lef}}" TOP_ROUTE_DIR="$out" TOP_ROUTE_THREADS="${THREADS:-3}" openroad -exit -no_init -no_splash -threads "${THREADS:-3}" -log "$out/top_route.log" "$0"; status=$?; grep -q '^PASS ' "$out/top_route.txt" 2> /dev/null && [ $status -eq 0 ] && exit 0; grep -q '^FAIL ' "$out/top_route.txt" 2> /dev/null || echo "FAIL top_route      openroad stopped with status $status before a verdict, see $out/top_route.log"; exit 1
 
+# The script routes the block's signal pins to the die edge, and then
+# runs itself again in a fresh session, chosen by TOP_ROUTE_PART, for the
+# nets over the block.
 set design   bantry_vsu
 set lef      $::env(TOP_ROUTE_LEF)
 set out      $::env(TOP_ROUTE_DIR)
+set threads  $::env(TOP_ROUTE_THREADS)
+set part     [expr {[info exists ::env(TOP_ROUTE_PART)] ? $::env(TOP_ROUTE_PART) : "pins"}]
+set item     [dict get {pins top_route tracks top_tracks} $part]
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set script   [file normalize [info script]]
 set started  [clock seconds]
 set report   [open $out/top_route.txt w]
 puts $report "Input: $lef"
 
-source [file dirname [info script]]/../flow/rules.tcl
-source [file dirname [info script]]/wire_shapes.tcl
+source [file dirname $script]/../flow/rules.tcl
+source [file dirname $script]/wire_shapes.tcl
 
 proc verdict {pass text} {
-  set line [format "%s %-14s %s" [expr {$pass ? "PASS" : "FAIL"}] top_route $text]
+  set line [format "%s %-14s %s" [expr {$pass ? "PASS" : "FAIL"}] $::item $text]
   puts $line
   puts $::report $line
   close $::report
@@ -96,7 +103,7 @@ source $platform/openRoad/make_tracks.tcl
 # track, at the facing die edge. The pin side is that of the port shape
 # that touches the block edge.
 set sides [dict create west 0 east 0 north 0 south 0]
-foreach mterm [$master getMTerms] {
+foreach mterm [expr {$part eq "pins" ? [$master getMTerms] : {}}] {
   if {[$mterm getSigType] in {POWER GROUND}} {
     continue
   }
@@ -135,9 +142,11 @@ foreach mterm [$master getMTerms] {
   dict incr sides $side
 }
 set block_pins [llength [$block getNets]]
-detail "block pins by side: $sides"
-if {$block_pins == 0} {
-  verdict 0 "the abstract has no signal pin"
+if {$part eq "pins"} {
+  detail "block pins by side: $sides"
+  if {$block_pins == 0} {
+    verdict 0 "the abstract has no signal pin"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -151,7 +160,7 @@ if {$block_pins == 0} {
 # drawn wire only where it breaks no rule against the abstract, and each
 # net must still run on its track from one block edge to the other.
 set crossings {}
-foreach {layer_name low_edge high_edge} {M6 west east M7 south north} {
+foreach {layer_name low_edge high_edge} [expr {$part eq "tracks" ? {M6 west east M7 south north} : {}}] {
   set layer      [$tech findLayer $layer_name]
   set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
   set half       [expr {[$layer getWidth] / 2}]
@@ -205,6 +214,31 @@ foreach {layer_name low_edge high_edge} {M6 west east M7 south north} {
 # M8 and M9 carry the product's power grid, so top signals stop at M7.
 set_routing_layers -signal M2-M7
 attempt "global routing" {global_route -congestion_iterations 30 -congestion_report_file $out/top_route_congestion.rpt -verbose}
+
+# The global router gives drawn nets no guides, and the detailed router
+# stops without any, so each drawn net is guided along the row or column
+# of global routing cells that holds its track.
+if {[llength $crossings] > 0} {
+  set grid    [$block getGCellGrid]
+  set columns [lsort -integer [$grid getGridX]]
+  set rows    [lsort -integer [$grid getGridY]]
+  set channel [open $out/top_route.guide w]
+  foreach crossing $crossings {
+    lassign $crossing net layer centre horizontal
+    set lines [expr {$horizontal ? $rows : $columns}]
+    set index [lsearch -integer -sorted -bisect $lines $centre]
+    set low   [lindex $lines $index]
+    set high  [expr {$index + 1 < [llength $lines] ? [lindex $lines [expr {$index + 1}]] : ($horizontal ? $die_y : $die_x)}]
+    if {$horizontal} {
+      set rect [list 0 $low $die_x $high]
+    } else {
+      set rect [list $low 0 $high $die_y]
+    }
+    puts $channel "[$net getName]\n(\n[join $rect] [$layer getName]\n)"
+  }
+  close $channel
+  attempt "reading the guides" {read_guides $out/top_route.guide}
+}
 attempt "detailed routing" {
   detailed_route -output_drc $out/top_route_drc.rpt -droute_end_iter 20 -verbose 1
 }
@@ -220,9 +254,12 @@ if {$category eq "NULL"} {
 }
 set violations [$category getMarkerCount]
 
-# Connectivity of each net from its own shapes. Two shapes join when they
-# touch on one metal layer, or when a cut touches the metal above or below
-# it. Every pin of the net must end up in one group.
+# ----------------------------------------------------------------------------
+# Connectivity
+# ----------------------------------------------------------------------------
+# Two shapes of a net join when they touch on one metal layer, or when a
+# cut touches the metal above or below it. Every pin of the net must end
+# up in one group.
 proc joined {a b} {
   lassign $a layer_a ax0 ay0 ax1 ay1
   lassign $b layer_b bx0 by0 bx1 by1
@@ -249,7 +286,6 @@ proc group_of {index} {
 
 set unrouted  {}
 set open      {}
-set off_track {}
 set pin_count 0
 foreach net [$block getNets] {
   set shapes [lmap shape [signal_shapes $net] {lrange $shape 0 4}]
@@ -305,6 +341,9 @@ foreach net [$block getNets] {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Clearance to the block
+# ----------------------------------------------------------------------------
 # The detailed router lets a wire onto an obstruction that overlaps a pin
 # of the same block, as if the obstruction were part of the pin, and a top
 # wire there would short to block metal. Every routed shape is therefore
@@ -360,8 +399,10 @@ foreach net [$block getNets] {
   }
 }
 
-# Each net over the block must run on its reserved track from one block
-# edge to the other.
+# ----------------------------------------------------------------------------
+# Reserved tracks
+# ----------------------------------------------------------------------------
+set off_track {}
 foreach crossing $crossings {
   lassign $crossing net layer centre horizontal
   set high  [expr {$margin + ($horizontal ? $width : $height)}]
@@ -389,9 +430,59 @@ foreach crossing $crossings {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Nets over the block, in a session of their own
+# ----------------------------------------------------------------------------
+# These nets are routed on a copy of the abstract that keeps its M6 and M7
+# obstructions alone. They are single wires on those layers, so no other
+# layer bears on their rules, and the merged obstructions below slow the
+# detailed router more than tenfold on every tile that they cross.
 set nets [llength [$block getNets]]
-detail "nets: $nets, of them $block_pins to block pins and [llength $crossings] over the block"
-detail "pins: $pin_count, router violations: $violations"
+set tracks_line ""
+if {$part eq "pins"} {
+  set upper  $out/top_route_upper.lef
+  set source [open $lef r]
+  set copy   [open $upper w]
+  set section ""
+  set layer_name ""
+  while {[gets $source line] >= 0} {
+    set word [lindex [string trim $line] 0]
+    if {$word eq "OBS"} {
+      set section obstructions
+    } elseif {$section eq "obstructions" && [string trim $line] eq "END"} {
+      set section ""
+    } elseif {$section eq "obstructions" && $word eq "LAYER"} {
+      set layer_name [lindex [string trim $line] 1]
+    }
+    if {$section ne "obstructions" || $word eq "OBS" || $layer_name in {M6 M7}} {
+      puts $copy $line
+    }
+  }
+  close $source
+  close $copy
+
+  set tracks_dir $out/tracks
+  file mkdir $tracks_dir
+  file delete $tracks_dir/top_route.txt
+  catch {
+    exec env TOP_ROUTE_PART=tracks TOP_ROUTE_LEF=$upper TOP_ROUTE_DIR=$tracks_dir \
+      timeout --kill-after=60 1800 openroad -exit -no_init -no_splash -threads $threads \
+      -log $tracks_dir/top_route.log $script >& $tracks_dir/session.log
+  }
+  if {[file exists $tracks_dir/top_route.txt]} {
+    set channel [open $tracks_dir/top_route.txt r]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^(PASS|FAIL) } $line]} {
+        set tracks_line $line
+      } elseif {[regexp {^    (.*)$} $line -> text]} {
+        detail "tracks: $text"
+      }
+    }
+    close $channel
+  }
+}
+
+detail "nets: $nets, pins: $pin_count, router violations: $violations"
 detail "run time: [expr {[clock seconds] - $started}] s"
 set faults {}
 if {[llength $unrouted] > 0} {
@@ -409,7 +500,20 @@ if {[llength $crowded] > 0} {
 if {$violations > 0} {
   lappend faults "$violations routing violations, see $out/top_route_drc.rpt"
 }
+
+if {$part eq "tracks"} {
+  if {[llength $faults] > 0} {
+    verdict 0 [join $faults {; }]
+  }
+  verdict 1 "[llength $crossings] nets on reserved M6 and M7 tracks across the block, connected, none within minimum spacing of a block obstruction, 0 routing violations"
+}
+
+if {![regexp {^(PASS|FAIL) +\S+ +(.*)$} $tracks_line -> tracks_verdict tracks_text]} {
+  lappend faults "the nets over the block gave no verdict, see $out/tracks/session.log"
+} elseif {$tracks_verdict eq "FAIL"} {
+  lappend faults "over the block, $tracks_text"
+}
 if {[llength $faults] > 0} {
   verdict 0 [join $faults {; }]
 }
-verdict 1 "$nets nets routed and connected ($block_pins block pins, [llength $crossings] on reserved M6 and M7 tracks over the block), none within minimum spacing of a block obstruction, 0 routing violations"
+verdict 1 "$block_pins block pins routed to the die edge and connected, none within minimum spacing of a block obstruction, 0 routing violations; $tracks_text"

@@ -115,13 +115,12 @@ Open:
 - the abstract's pin access: the abstract as `make views` wrote it until
   now, taken from run 23's routed database, stops the top-level route test
   (`make top-route`) with `DRT-0073` (no access point for
-  `dr_data[161]`). `flow/views.tcl` now cuts the M4 and M5 obstructions
-  back by 0.072 um around each pin and gives each pin the wire behind it
-  as port shapes, and `make check-views` checks that every block shape
-  stays covered (case `views_uncovered`). Neither that check nor its
-  case has a recorded run yet, and the top-level route test on the new
-  abstract had not ended when this was written, so the change is not yet
-  shown to work.
+  `dr_data[161]`). `flow/views.tcl` now cuts the M4 and M5 obstructions back by 0.072 um
+  around each pin and gives the pin's wire inside the cut-out as port
+  shapes. On that abstract from the same database the test passed (1,169
+  pins and 16 nets over the reserved tracks, 0 violations), and the cases
+  `pin_covered` and `views_uncovered` failed their checks as they should.
+  It has not run on a final database or a released abstract.
 - the worst-path report (`make paths`) ran on run 23's routed database
   before repair (worst `func` setup path at SS +11.5 ps, from
   `u_prefix_sum` to `u_line_cam`, 18 logic levels, 19.7% wire delay; 99
