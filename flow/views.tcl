@@ -8,6 +8,7 @@
 # so the func models carry their setup, hold and clock-to-output arcs.
 source flow/common.tcl
 source flow/rules.tcl
+source flow/release.tcl
 
 load_stage $build/6_final.odb
 
@@ -324,6 +325,7 @@ while {[gets $source line] >= 0} {
 close $source
 close $lef
 file delete $scratch/merged.lef $scratch/drawn.lef
+prepend_line $views/$design.lef "# [view_banner {abstract}]"
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -355,6 +357,7 @@ if {[lsort $rules_items] ne [lsort {clock_layers padding tracks_M6 tracks_M7}]} 
   error "the rules report has items {$rules_items}, see $rules_log"
 }
 file copy $rules_build/reports/rules_report.txt $views/rules_report.txt
+prepend_line $views/rules_report.txt "# [view_banner {rules report}]"
 
 # ----------------------------------------------------------------------------
 # Constraints and timing models

@@ -566,6 +566,29 @@ if {[llength $absent] > 0} {
 conclude files $faults "[llength $files] views present in $views"
 
 # ----------------------------------------------------------------------------
+# Banners
+# ----------------------------------------------------------------------------
+# Each view that the repository keeps names, in a comment on its first line,
+# the make target and the release run that wrote it (flow/release.tcl).
+source [file dirname [info script]]/../flow/release.tcl
+set banner "written by make views ($::release_name, $::release_run)"
+set faults {}
+foreach name [list $design.lef ${design}_func_ss.lib ${design}_func_tt.lib ${design}_func_ff.lib \
+  ${design}_func.sdc ${design}_shift.sdc rules_report.txt] {
+  if {![file isfile $views/$name]} {
+    lappend faults "$name does not exist"
+    continue
+  }
+  set channel [open $views/$name r]
+  gets $channel first
+  close $channel
+  if {[string first $banner $first] < 0} {
+    lappend faults "$name does not start with a line that says '$banner'"
+  }
+}
+conclude banners $faults "7 kept views start with '$banner'"
+
+# ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
 set final_gds [file dirname $input]/6_final.gds
@@ -886,6 +909,8 @@ if {![file isfile $file]} {
       lappend verdicts "$item $result"
     } elseif {[regexp {^Database: } $line]} {
       set header 1
+    } elseif {[regexp {^# } $line]} {
+      continue
     } elseif {$line ne "" && ![regexp {^\s} $line]} {
       lappend faults "unparsed line: [string range $line 0 80]"
       break
