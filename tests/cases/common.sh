@@ -42,6 +42,21 @@ derive() {
 }
 
 # ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The good views are linked into the case's own views folder, all but the
+# one named, which the case writes itself. The folder is left in $views.
+views_but() {
+  local name=$1 source=$good_build/views
+  [[ -f $source/$name ]] || conclude FAIL "the good views in $source do not exist"
+  views=$BUILD/views
+  mkdir -p "$views"
+  for file in "$source"/*; do
+    [[ $(basename "$file") == "$name" ]] || ln -s "$(realpath "$file")" "$views/"
+  done
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 # The check must exit with a failure and report the item as failing. The

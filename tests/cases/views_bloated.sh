@@ -7,13 +7,7 @@ source "$(dirname "$0")/common.sh"
 # The good views are linked into the case's own folder, and the abstract is
 # written again with every occupied layer obstructed whole, which also
 # covers the reserved M6 and M7 tracks.
-views=$good_build/views
-[[ -f $views/bantry_vsu.lef ]] || conclude FAIL "the good views in $views do not exist"
-mkdir -p "$BUILD/views"
-for file in "$views"/*; do
-  ln -s "$(realpath "$file")" "$BUILD/views/"
-done
-rm "$BUILD/views/bantry_vsu.lef"
+views_but bantry_vsu.lef
 
 cat > "$BUILD/abstract.tcl" <<TCL
 read_db {$good}

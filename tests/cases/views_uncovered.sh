@@ -7,13 +7,7 @@ source "$(dirname "$0")/common.sh"
 # The good views are linked into the case's own folder, and the abstract is
 # copied without its first M6 obstruction. M6 obstructions are the drawn
 # shapes themselves, so the block metal under that one is left bare.
-views=$good_build/views
-[[ -f $views/bantry_vsu.lef ]] || conclude FAIL "the good views in $views do not exist"
-mkdir -p "$BUILD/views"
-for file in "$views"/*; do
-  ln -s "$(realpath "$file")" "$BUILD/views/"
-done
-rm "$BUILD/views/bantry_vsu.lef"
+views_but bantry_vsu.lef
 
 awk '
   $0 == "  OBS" { obstructions = 1 }
@@ -24,9 +18,9 @@ awk '
     next
   }
   { print }
-  END { exit !dropped }' "$views/bantry_vsu.lef" > "$BUILD/views/bantry_vsu.lef" 2> "$BUILD/drop.log" ||
+  END { exit !dropped }' "$good_build/views/bantry_vsu.lef" > "$views/bantry_vsu.lef" 2> "$BUILD/drop.log" ||
   conclude FAIL "the good abstract has no M6 obstruction to leave out"
 sed 's/  */ /g; s/^CHANGED M6 /    changed: left out M6 obstruction /' "$BUILD/drop.log"
 
-scripts/check_views.tcl "$good" "$BUILD/views" > "$BUILD/check.log" 2>&1
+scripts/check_views.tcl "$good" "$views" > "$BUILD/check.log" 2>&1
 expect_failure $? "$BUILD/reports/check_views.txt" lef_cover
