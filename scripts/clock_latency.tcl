@@ -32,16 +32,8 @@ foreach file [list $input {*}[expr {$spef eq "none" ? {} : [list $spef]}]] {
 }
 
 set tag [string toupper $corner]
-set nldm $platform/lib/NLDM
-source $platform/liberty_suppressions.tcl
-foreach flavour {LVT SLVT} {
-  read_liberty $nldm/asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
-  read_liberty $nldm/asap7sc7p5t_OA_${flavour}_${tag}_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
-}
-read_liberty $nldm/fakeregfile_64x64.lib
+source [file dirname [info script]]/corner_liberty.tcl
+read_corner_liberty $platform $tag
 read_db $input
 
 set ::clock_tree_built 1
