@@ -108,14 +108,14 @@ rules pass with patches counted.
 
 The block as landed at commit 9d58443 was read as a chip team taking it
 over would read it. The findings and their outcome are listed below.
-Release 1.1 is not built yet, so most rows are still open.
+Release 1.1 is not built yet (run 24, its release run, is carried on from a stopped stage), so most rows are still open.
 
 .. csv-table::
    :header: "Id", "Severity", "Failing case", "Fix, or reason for none", "Covered by", "Status"
    :widths: 4, 7, 30, 26, 24, 9
 
-   "A", "low", "The README opened with four runs, a status that joined two commits and a targets table whose rows came from four runs, so a reader could not tell what was released, from which commit and with which verdict.", "The README opens with the design and the release run's layout, then release 1.1 with its verdict, commit, run and build command, and one targets table whose figures all come from the release run.", "README", "open: the README opens with release 1.1, which is not built yet, and its targets table is still run 20's"
-   "B", "medium", "No hand-off view was in the repository, and nothing checked that the flow still writes the views as they were released.", "The release run's LEF abstract, ``func`` Liberty at SS, TT and FF, SDC of both modes and rules report are committed in ``views/``, each with a first comment naming ``make views`` and the release run, and sign-off compares each with every full build (``rebuilt``). The netlists, GDS and SPEF stay build products, with their sums in the release record.", "``signoff run --release`` on the release run, ``rebuilt`` (run record *Release 1.1*)", "open: run 23 was stopped before its views"
+   "A", "low", "The README opened with four runs, a status that joined two commits and a targets table whose rows came from four runs, so a reader could not tell what was released, from which commit and with which verdict.", "The README opens with the design and the release run's layout, then release 1.1 with its verdict, commit, run and build command, and one targets table whose figures all come from the release run.", "README", "open: the README opens with release 1.1, whose release run 24 is not finished, and its targets table is still run 20's"
+   "B", "medium", "No hand-off view was in the repository, and nothing checked that the flow still writes the views as they were released.", "The release run's LEF abstract, ``func`` Liberty at SS, TT and FF, SDC of both modes and rules report are committed in ``views/``, each with a first comment naming ``make views`` and the release run, and sign-off compares each with every full build (``rebuilt``). The netlists, GDS and SPEF stay build products, with their sums in the release record.", "``signoff run --release`` on the release run, ``rebuilt`` (run record *Release 1.1*)", "open: run 23 was stopped before its views, and run 24 had not reached them when this was written; ``make check-views`` item ``banners`` checks each kept view's first comment, and the bad-input case ``views_unbannered`` is to fail it"
    "C", "high", "The merged obstructions of the abstract on M4 and M5 also covered the wire that meets each pin, and no router had tried to reach a pin.", "The abstract as written until now, from run 23's routed database, stops the top-level route test with DRT-0073 (no access point for ``dr_data[161]``). ``flow/views.tcl`` now cuts the M4 and M5 obstructions back by 0.072 um around each pin and adds the pin's own wire inside the cut-out as port shapes (951 M4 and 218 M5 pins, 1,301 wire shapes on run 23's routed database), and ``make check-views`` checks that every block shape stays covered.", "``make top-route`` on the committed abstract, and bad-input cases ``pin_covered`` and ``views_uncovered`` (run record *Release 1.1*, section 4)", "open: passes on an abstract from run 23's routed database before repair (1,169 pins, 0 violations), and both cases fail as they should; not yet run on a released abstract"
    "D", "medium", "The records gave slacks but no path, so neither the top nor the next change to the block could judge what limits the margin.", "``make paths`` reports the worst ``func`` setup path at SS, hold path at FF and ``shift`` paths with start, end, unit, logic depth, clock arrivals, skew and wire share, and the units of the 100 worst setup endpoints at SS.", "``make paths`` on a final database (run record *Release 1.1*)", "open: run on run 23's routed database before repair only"
    "E", "medium", "Run 20's detailed placement mirrored one cell more than run 17's with the same inputs and threads, while the README said that pinned threads make a run repeat.", "Every database up to detailed placement repeats byte for byte, and ``optimize_mirroring`` run in the same session does not. Run from the written database in a session of its own, it repeated five times out of five. The split is left to the next full rebuild, since it changes every later stage, and the README no longer says that runs repeat.", "Two placement runs beside run 23 and five mirroring sessions (run record *Release 1.1*, section 3)", "diagnosed, fix waits for the next full rebuild"

@@ -5,34 +5,96 @@ Release 1.1
 1. Run
 ======
 
-Run 23 is the release run of release 1.1: ``make signoff THREADS=8
-ROUTE_THREADS=12`` in a fresh clone of commit 9d58443, with ``build/``
+Run 24 is the release run of release 1.1: ``make signoff THREADS=8
+ROUTE_THREADS=12`` in a fresh clone of commit f1a317e, with ``build/``
 linked to an empty folder under ``/var/cache`` and a copy of the locked
-limits beside the clone, so that the sign-off's ``lock`` check applies.
-The threads are those of run 20. It started at 15:20:34 UTC. It was
-stopped at 21:00 UTC in the repair stage's second round, because the
-stages still ahead of it (the rest of the repair stage, the keep-out and
-mend stages, ECO, finish, views and sign-off, about three hours in runs
-17 and 20) could not end before the time left for it. Release 1.1 is
-therefore not built. Its sign-off, views, release check, worst paths and
-top-level route test are still to be run (section 4).
+limits beside the clone, so that the sign-off's ``lock`` check applies. The
+threads are those of run 20. It started at 00:13:46 UTC on 2026-12-23, with
+nothing else running on the machine but short single-thread jobs (a
+Liberty read of a few seconds, shell checks).
 
-The run was slower than run 17 from placement on: placement took 21.6
-minutes against 14, the clock tree 34 against 25, global route 57 against
-41 and the signal route 127 against 79. For the first hour two runs of
-the placement stage at 8 threads (section 3) ran beside it, and for the
-rest of the run single sessions of at most three threads (the views,
-path and figure scripts on copies of its databases). The release build
-must have the machine to itself.
+Commit f1a317e differs from commit 9d58443, the flow of run 20, only in
+what no stage up to ``finish`` reads: the views' scripts
+(``flow/views.tcl``, ``flow/views_sdc.tcl``, ``flow/views_model.tcl``,
+``flow/release.tcl``), the checks and report scripts under ``scripts/``,
+the bad-input cases, new make targets after ``finish``, and the documents.
+The inputs of every stage from synthesis to ``finish`` are the same files
+with the same content (``git diff 9d58443 f1a317e --stat``).
+
+On this machine every stage ran slower than in run 17: placement 21.0
+minutes against 14, the clock tree 44.7 against 25, global route 55.3
+against 41 and the signal route 131.2 against 79, with the machine to
+itself. At that pace the whole build takes about nine to ten hours, more
+than one working session, and a session's end stops every process. The
+run was therefore stopped at 06:30 UTC, at the start of the keep-out
+stage, and
+is to be carried on with the same command in the same clone at the same
+commit and build folder. make then starts again at the stopped stage from
+the saved database of the stage before it, since each stage's stamp is a
+hash of its inputs' content. A stage that writes its database in each of its rounds must
+have that database deleted before make starts again (section 2.1).
 
 2. Stages
 =========
 
-Wall time and peak memory were sampled every 5 s as the resident memory
-of all processes of the make's process group, and each sample was given
-to the stage whose log was written last. Wall time is from the first to
-the last sample of a stage, and the figures of runs 17 and 20 are those
-of their records.
+2.1 Run 24
+----------
+
+Wall time and peak memory were sampled every 5 s as the resident memory of
+all processes of the make's process group, and each sample was given to
+the stage whose log was written last. Wall time is from the first to the
+last sample of a stage. The results are those of the stage's log and
+report, against runs 17 and 23 (section 2.2).
+
+=================  ==========  ===========  ===============================================
+Stage              Wall time   Peak memory  Result, against runs 17 and 23
+=================  ==========  ===========  ===============================================
+synthesis          2.8 min     0.3 GB
+floorplan          0.2 min     0.6 GB
+power grid         1.9 min     1.3 GB
+placement          21.0 min    1.6 GB       66,645 cells, 34 SLVT, 10,107 flops in 8
+                                            scan chains, 17,431 mirrored (run 17: 17,431,
+                                            run 20: 17,432, run 23: 17,433)
+clock tree         44.7 min    1.8 GB
+global route       55.3 min    2.8 GB       after repair: setup +20.0 ps, hold +31.2 ps at
+                                            SS and +16.2 ps at FF, as in runs 17 and 23
+trunk steps        9.9 min     8.7 GB       365 trunk nets with 19,920 obstructions, then
+                                            batches of 71, 33 and 4 and of 6, as in run 17
+signal route       131.2 min   15.3 GB      31,150 violations after the first iteration
+                                            down to 8 after the 31st, as in runs 14, 17
+                                            and 23; extracted: setup +11.5 ps at SS, hold
+                                            +4.7 ps at FF, clock slew 67.0 ps at SS,
+                                            77,388 cells, 915 SLVT
+slew split         2.5 min     2.1 GB       net7973, net8577 and net8209 split, 6 nets to
+                                            route again, as in run 17
+repair round 1     9.7 min     14.5 GB      13 nets, 1,123 then 231 violations, then
+                                            DRT-1231 (no access point), as in run 17
+repair round 2     92.5 min    14.6 GB      14 nets, 1,150 violations after the first
+                                            iteration, 0 after the 48th, as in run 17;
+                                            0 of 365 FIXED trunk nets changed
+repair round 3     0.1 min     0.3 GB       no violation left, nothing routed
+keep-out           3.5 min     1.9 GB       extraction for the slew split done; stopped
+                   (stopped)                in round 1
+=================  ==========  ===========  ===============================================
+
+The run was stopped at 06:30 UTC, 6 h 16 min after its start, with a
+SIGTERM to the make's process group, 3.5 minutes into the keep-out stage.
+The keep-out stage had not yet written its database (``6_keepout.odb``
+does not exist), and its recipe deletes the SPEF that it had written, so
+``make signoff`` started again in the same clone begins at the keep-out
+stage from ``6_repair.odb``. Still to run: keep-out (about 80 minutes in
+run 20 on a faster machine), mend, ECO, finish, views, sign-off and the
+own checks.
+
+2.2 Run 23
+----------
+
+Run 23 was the first release run: the same command in a fresh clone of
+commit 9d58443, started at 15:20:34 UTC on 2026-12-22 and stopped at 21:00
+in the repair stage's second round, because the stages still ahead of it
+could not end in the time left. For the first hour two runs of the
+placement stage at 8 threads (section 3) ran beside it, and later single
+sessions of at most three threads. Its stages, sampled as in section 2.1:
 
 =================  ==========  ===========  ===============================================
 Stage              Wall time   Peak memory  Result, against runs 17 and 20
@@ -100,15 +162,20 @@ and mirroring it in a session of its own. That changes the placement
 stage's output (17,430 cells mirrored in place of about 17,432), and so
 every later stage, so it is left to the next full rebuild, as the flow's
 other listed defects are. Run 23 and run 20 therefore differ from the
-placement on, by a few cells' orientation.
+placement on, by a few cells' orientation. Run 24 mirrored 17,431 cells,
+as run 17 did; whether its placement equals run 17's was not checked,
+since run 17's databases no longer exist, and every figure that its logs
+print to the end of the signal route equals run 17's.
 
 4. What was not run
 ===================
 
-Run 23 reached no final database, so its sign-off, own checks, views,
-``signoff run --release``, ``make clock-latency``, ``make paths`` and
-``make top-route`` on its abstract were not run, and no view of it is
-committed.
+Neither run 23 nor, so far, run 24 reached a final database, so their
+sign-off, own checks, views, ``signoff run --release``, ``make
+clock-latency``, ``make paths`` and ``make top-route`` on a released
+abstract were not run, and no view is committed. The new check item
+``banners`` of ``scripts/check_views.tcl`` and its bad-input case
+``views_unbannered`` have not run, since they need a views folder.
 
 Two of the new scripts were tried on copies of run 23's routed database
 (``6_route.odb``, before repair), which is not the released one.

@@ -17,18 +17,18 @@ placed block, with the units in colour, is in `runs/layout.png`.
 
 ## Release 1.1
 
-Release 1.1 is not built yet. Its release run, run 23, is `make signoff
-THREADS=8 ROUTE_THREADS=12` in a fresh clone of commit 9d58443 with
+Release 1.1 is not built yet. Its release run, run 24, is `make signoff
+THREADS=8 ROUTE_THREADS=12` in a fresh clone of commit f1a317e (the flow of
+run 20; only the views' scripts, checks and documents changed) with
 `build/` linked to an empty folder and the locked limits beside the clone.
-At every stage that it finished it gave the figures of run 17, which run
-20 also gave (the same placement but for the orientation of a few cells,
-the same global-route figures and the same router violation counts). It
-ran slower than run 17 (signal route 127 minutes against 79) and was
-stopped in its repair
-stage, before GDS and sign-off, because a full build takes longer than
-the time that was left for it (`runs/release_1_1.rst`). Until a release
-run passes, no commit of the project is known to sign off from its own
-checkout.
+On this machine a full build takes longer than one working session, so
+run 24 was stopped at 06:30 UTC, 6 h 16 min after its start, at the
+start of its keep-out stage with every stage up to repair done, and is
+carried on with the same command in
+the same clone and build folder, from the stage that was stopped. Every
+stage that it finished gave the figures of runs 17 and 23 (run record
+*Release 1.1*, `runs/release_1_1.rst`). Until a release run passes, no
+commit of the project is known to sign off from its own checkout.
 
 The last database with `SIGNOFF PASS` is run 20's: one `make signoff` from
 an empty build folder (a fresh clone of commit a10f47e through the repair
@@ -101,12 +101,13 @@ Closed:
 
 Open:
 
-- release 1.1: a `make signoff` of the release candidate from a fresh
-  clone that reaches GDS and `SIGNOFF PASS`, its views committed in
-  `views/` with `[[rebuilt]]` entries, `signoff run --release` with `lock`
-  and `rebuilt` applied, and the integration notes and release record
-  written from that run. `doc/integration.rst` is laid out for release
-  1.1, with the figures that need the release run still to be filled in.
+- release 1.1: run 24 to carry on from its stopped stage to GDS and
+  `SIGNOFF PASS`, its views committed in `views/` with `[[rebuilt]]`
+  entries (every view that `make views` writes now starts with a comment
+  naming `make views` and run 24, and `make check-views` checks it), then
+  `signoff run --release` with `lock` and `rebuilt` applied, and the
+  integration notes and release record written from that run.
+  `doc/integration.rst` still describes release 1.0, with two corrections.
 - runs do not repeat bit for bit: `optimize_mirroring` in the placement
   session flips a few cells differently from run to run (17,431 to
   17,433 of about 17,430). Run in a session of its own on the written
@@ -158,5 +159,5 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 | `make model` | the Murphi models and their pre-fix variants (outside CI, about 10 minutes) |
 | `make picture`, `make picture-routed` | the layout pictures under `runs/` |
 
-`THREADS` (8) sets the threads of every stage but the detailed routes, which run at `ROUTE_THREADS` (12); both are pinned, and runs still differ in the orientation of a few cells after placement (`runs/release_1_1.rst`, section 9). A stage reruns only when the content of its inputs changes. `build/` may be a
+`THREADS` (8) sets the threads of every stage but the detailed routes, which run at `ROUTE_THREADS` (12); both are pinned, and runs still differ in the orientation of a few cells after placement (`runs/release_1_1.rst`, section 3). A stage reruns only when the content of its inputs changes. `build/` may be a
 link to a cache folder. `BUILD=build/NAME` gives a run a folder of its own.
