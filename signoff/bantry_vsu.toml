@@ -63,7 +63,8 @@ reason = "held steady while the request is high; copied into the clk domain only
 # ----------------------------------------------------------------------------
 # Power and IR drop
 # ----------------------------------------------------------------------------
-# Full-load window of the sustained workload; each SRAM is counted at 2 mW.
+# Full-load window of the sustained workload. macro_mw is added to the
+# power that the SRAM model gives each instance, not used in its place.
 [power]
 workload = "test=workload"
 from_ns  = "full_start_ns"
