@@ -70,3 +70,24 @@ workload = "test=workload"
 from_ns  = "full_start_ns"
 to_ns    = "full_end_ns"
 macro_mw = { fakeregfile_64x64 = 2.0 }
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the release run, committed in views/
+# ----------------------------------------------------------------------------
+# Each full build writes them again with make views; sign-off compares the
+# committed copies with the built ones.
+[[rebuilt]]
+committed = "views/bantry_vsu.lef"
+built     = "build/bantry_vsu/views/bantry_vsu.lef"
+
+[[rebuilt]]
+committed = "views/bantry_vsu_func_*.lib"
+built     = "build/bantry_vsu/views/bantry_vsu_func_*.lib"
+
+[[rebuilt]]
+committed = "views/bantry_vsu_*.sdc"
+built     = "build/bantry_vsu/views/bantry_vsu_*.sdc"
+
+[[rebuilt]]
+committed = "views/rules_report.txt"
+built     = "build/bantry_vsu/views/rules_report.txt"
