@@ -176,6 +176,15 @@ database the same case failed with 2 of 365, since that database already
 fails the item on ``delaynet_15_clk`` once patches are counted. The whole
 set of cases was not run again.
 
+Two cases were added for release 1.1 and run alone on run 24's final
+database and views. ``views_unbannered`` leaves out the first line of the
+fast model: ``PASS banners 7 kept views start with 'written by make views
+(release 1.1, run 24)'`` on the good views, ``FAIL banners`` on the bad
+one. ``pin_covered`` copies the two port shapes of ``dr_valid`` into the
+abstract's obstructions: ``make top-route`` passes on the good abstract and
+fails on the bad one with ``1 shapes of 1 nets on or within minimum spacing
+of a block obstruction (dr_valid)`` (run record *Release 1.1*, section 7).
+
 5. The workload on the netlist
 ==============================
 

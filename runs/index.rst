@@ -32,7 +32,7 @@ Run  Commit   Stage   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  
 21   38dd786  final   +7.7      0         +9.2       0         12   —           Clock trunks on M5 to M7
 22   8b6eaaf  final   +7.6      0         +9.4       0         0    —           Clock trunks on M5 to M7
 23   9d58443  route   +11.5     0         +4.7       0         8    —           Release 1.1
-24   f1a317e  route   +11.5     0         +4.7       0         8    —           Release 1.1
+24   f1a317e  final   +7.6      0         +9.4       0         0    —           Release 1.1
 ===  =======  ======  ========  ========  =========  ========  ===  ==========  ============================
 
 Area is the cell area with the macros (2,341 um2) and, after placement, the
@@ -72,10 +72,10 @@ Run 23, the release run of release 1.1, is ``make signoff`` from a fresh
 clone of 9d58443 with the locked limits beside it; it repeated run 17's
 figures to the end of the signal route (its row gives the route stage's
 flow figures, and its DRC column the router's 8 violations left) and was
-stopped in the repair stage. Run 24, the next release run, is the same
-command from a fresh clone of f1a317e (the same stage inputs as 9d58443);
-it gave the same figures to the end of the signal route (its row, as run
-23's, gives the route stage's figures) and was stopped at the start of the keep-out stage, after its repair stage
-ended with no violation, to be
-carried on in the same clone and build folder. The records are in this
+stopped in the repair stage. Run 24, the release run of release 1.1, is the same
+command from a fresh clone of f1a317e (the same stage inputs as 9d58443
+and as run 20), built in two sittings: stopped at the start of the
+keep-out stage and carried on with the same command in the same clone and
+build folder. ``SIGNOFF PASS``, 28 checks, both modes, with every own
+check passing; its views are committed at a2be525. The records are in this
 folder under the titles named.
