@@ -100,7 +100,7 @@ rules pass with patches counted.
    "H2", "medium", "The flow gave the trunk rule to the global router only and never compared the nets that it routes on M5 to M7 with the rule's net set. Nets into clock gates might be routed as leaf nets.", "Compared: the flow's trace and the report's trace give the same 365 nets, and the 34 nets into clock gates carry M5 and M6 guides. The trunk routing now uses that trace directly.", "Run record *Clock trunks on M5 to M7*, section 2.1", "fixed"
    "H3", "medium", "Setup +14.9 ps, hold +7.4 ps, skew 78.2 of 80 ps, IR drop 2.47 of 2.5% and slew 318.3 of 320 ps leave little room, and moving the trunks changes latency, skew and the routing of everything else.", "Every figure is read again on the database with the new trunk routing. Runs 14 and 15 moved slew past its limit (331.7 ps at SS on three long nets); the repair stage's slew split (a buffer drives the far half of the loads of each net over 304 ps) mended it. On run 17's final database: setup +11.7 ps at SS, hold +9.9 ps at FF, register skew 69.6 ps at SS (own check), IR drop 2.47%, worst slew 299.8 ps at SS.", "Sign-off and own checks on run 17 (run record *Release 1.0*)", "fixed"
    "H4", "medium", "The README called the block signed off while a product rule fails on that database.", "The status line now gives the command's verdict and says that the block is not done while the rule is open.", "README", "fixed"
-   "H5", "low", "The IR figure is stated against 2 mW per SRAM, but the power check reports 69.8 mW for the ten SRAMs.", "The IR check takes each SRAM at about 6.98 mW, the model's 4.98 mW plus the configured 2 mW, so its figure is 3.5 times the SRAM current the requirements assume. The records and the integration notes say so. No run at 2 mW per SRAM was made.", "Bantry-VSU Integration Notes, section 3.2", "documented"
+   "H5", "low", "The IR figure is stated against 2 mW per SRAM, but the power check reports 69.8 mW for the ten SRAMs.", "The IR check takes each SRAM at about 6.98 mW, the model's 4.98 mW plus the configured 2 mW, so its figure is 3.5 times the SRAM current the requirements assume. The records and the integration notes say so. No run at 2 mW per SRAM was made.", "Bantry-VSU Integration Notes, section 3.2; the sign-off configuration's comment now says that the figure is added to the model's power", "documented"
    "H6", "high", "Run 17, with the trunks FIXED while the repair stage routed, left 33 corner spacing violations between trunk and signal shapes in the sign-off's routing check, 5 of them also DRC markers (M3.S.6); the flow's router reported none.", "The hypothesis that the FIXED mark hid them was tested and not borne out: the router reports none with the trunks FIXED or ROUTED. A keep-out stage now routes again every signal net within reach of a trunk's via stack on M2 to M4, with the trunks held and their shapes there grown by 9 nm (M2, M3) and 24 nm (M4), splits nets over 304 ps at SS or FF first, and ends with a check round with the trunks FIXED. Run 19: drc and electrical pass, routing has 1 violation left, a corner on M4 between two trunk nets of one clock gate's subtree, from a patch that the trunk steps did not see. A mend stage after the keep-out routes again one trunk of each pair within spacing plus margin and each trunk with a patch outside its access window, with every other net held; run 22 (run 17's build carried on): routing, lvs and drc pass.", "Sign-off of runs 18 to 22, ``routing``, ``lvs`` and ``drc`` (run record *Clock trunks on M5 to M7*, sections 8.6 and 8.7); run 20, ``make signoff`` from an empty build folder: SIGNOFF PASS", "fixed"
 
 4. Hand-off review of release 1.1
@@ -108,14 +108,15 @@ rules pass with patches counted.
 
 The block as landed at commit 9d58443 was read as a chip team taking it
 over would read it. The findings and their outcome are listed below.
-Release 1.1 is not built yet (run 24, its release run, is carried on from a stopped stage), so most rows are still open.
+Release 1.1 is run 24, whose views are committed at commit a2be525 (run
+record *Release 1.1*).
 
 .. csv-table::
    :header: "Id", "Severity", "Failing case", "Fix, or reason for none", "Covered by", "Status"
    :widths: 4, 7, 30, 26, 24, 9
 
-   "A", "low", "The README opened with four runs, a status that joined two commits and a targets table whose rows came from four runs, so a reader could not tell what was released, from which commit and with which verdict.", "The README opens with the design and the release run's layout, then release 1.1 with its verdict, commit, run and build command, and one targets table whose figures all come from the release run.", "README", "open: the README opens with release 1.1, whose release run 24 is not finished, and its targets table is still run 20's"
-   "B", "medium", "No hand-off view was in the repository, and nothing checked that the flow still writes the views as they were released.", "The release run's LEF abstract, ``func`` Liberty at SS, TT and FF, SDC of both modes and rules report are committed in ``views/``, each with a first comment naming ``make views`` and the release run, and sign-off compares each with every full build (``rebuilt``). The netlists, GDS and SPEF stay build products, with their sums in the release record.", "``signoff run --release`` on the release run, ``rebuilt`` (run record *Release 1.1*)", "open: run 23 was stopped before its views, and run 24 had not reached them when this was written; ``make check-views`` item ``banners`` checks each kept view's first comment, and the bad-input case ``views_unbannered`` is to fail it"
-   "C", "high", "The merged obstructions of the abstract on M4 and M5 also covered the wire that meets each pin, and no router had tried to reach a pin.", "The abstract as written until now, from run 23's routed database, stops the top-level route test with DRT-0073 (no access point for ``dr_data[161]``). ``flow/views.tcl`` now cuts the M4 and M5 obstructions back by 0.072 um around each pin and adds the pin's own wire inside the cut-out as port shapes (951 M4 and 218 M5 pins, 1,301 wire shapes on run 23's routed database), and ``make check-views`` checks that every block shape stays covered.", "``make top-route`` on the committed abstract, and bad-input cases ``pin_covered`` and ``views_uncovered`` (run record *Release 1.1*, section 4)", "open: passes on an abstract from run 23's routed database before repair (1,169 pins, 0 violations), and both cases fail as they should; not yet run on a released abstract"
-   "D", "medium", "The records gave slacks but no path, so neither the top nor the next change to the block could judge what limits the margin.", "``make paths`` reports the worst ``func`` setup path at SS, hold path at FF and ``shift`` paths with start, end, unit, logic depth, clock arrivals, skew and wire share, and the units of the 100 worst setup endpoints at SS.", "``make paths`` on a final database (run record *Release 1.1*)", "open: run on run 23's routed database before repair only"
-   "E", "medium", "Run 20's detailed placement mirrored one cell more than run 17's with the same inputs and threads, while the README said that pinned threads make a run repeat.", "Every database up to detailed placement repeats byte for byte, and ``optimize_mirroring`` run in the same session does not. Run from the written database in a session of its own, it repeated five times out of five. The split is left to the next full rebuild, since it changes every later stage, and the README no longer says that runs repeat.", "Two placement runs beside run 23 and five mirroring sessions (run record *Release 1.1*, section 3)", "diagnosed, fix waits for the next full rebuild"
+   "A", "low", "The README opened with four runs, a status that joined two commits and a targets table whose rows came from four runs, so a reader could not tell what was released, from which commit and with which verdict.", "The README opens with the design and the release run's layout, then release 1.1 with its verdict, commit, run and build command, and one targets table whose figures all come from run 24.", "README", "done"
+   "B", "medium", "No hand-off view was in the repository, and nothing checked that the flow still writes the views as they were released.", "The release run's LEF abstract, ``func`` Liberty at SS, TT and FF, SDC of both modes and rules report are committed in ``views/``, each with a first comment naming ``make views`` and run 24, and sign-off compares each with every full build (``rebuilt``). The netlists, GDS and SPEF stay build products, with their sizes and sums in the release record.", "``signoff run --release`` on commit a2be525 with run 24's build, ``rebuilt`` passed, 7 of 7 items, in a run that gave SIGNOFF PASS; ``make check-views`` item ``banners`` passed on run 24's views and failed on the bad input ``views_unbannered`` (run record *Release 1.1*, sections 5 and 6)", "done"
+   "C", "high", "The merged obstructions of the abstract on M4 and M5 also covered the wire that meets each pin, and no router had tried to reach a pin.", "The abstract as written before, from run 23's routed database, stopped the top-level route test with DRT-0073 (no access point for ``dr_data[161]``). ``flow/views.tcl`` cuts the M4 and M5 obstructions back by 0.072 um around each pin and adds the pin's own wire inside the cut-out as port shapes (run 24: 951 M4 and 218 M5 pins, 1,301 wire shapes), and ``make check-views`` checks that every block shape stays covered.", "``make top-route`` on the committed abstract of run 24: 1,169 pins and 16 nets over the reserved tracks routed, 0 violations; the bad input ``pin_covered`` failed it; ``lef_cover`` passed on run 24's abstract (run record *Release 1.1*, section 7)", "done"
+   "D", "medium", "The records gave slacks but no path, so neither the top nor the next change to the block could judge what limits the margin.", "``make paths`` reports the worst ``func`` setup path at SS, hold path at FF and ``shift`` paths with start, end, unit, logic depth, clock arrivals, skew and wire share, and the units of the 100 worst setup endpoints at SS.", "``make paths`` on run 24's final database: ``func`` setup +7.6 ps and hold +9.4 ps, equal to the sign-off's; all 100 worst endpoints in ``u_line_cam`` (run record *Release 1.1*, section 8). Its ``shift`` sessions miss the sign-off's worst ``shift`` paths (+873.2 against +855.6 ps setup, +16.9 against +9.4 ps hold), cause not found", "done for ``func``; ``shift`` part open"
+   "E", "medium", "Run 20's detailed placement mirrored one cell more than run 17's with the same inputs and threads, while the README said that pinned threads make a run repeat.", "Every database up to detailed placement repeats byte for byte, and ``optimize_mirroring`` run in the same session does not. Run from the written database in a session of its own, it repeated five times out of five. The split changes every later stage, so it is left to the next full rebuild, and the README does not say that runs repeat. Run 24 and run 20 first differ at the mirroring (17,431 and 17,432 cells) and agree in every later figure that both records hold.", "Two placement runs beside run 23, five mirroring sessions, and run 24 against run 20 (run record *Release 1.1*, section 9)", "diagnosed, fix waits for the next full rebuild"

@@ -11,37 +11,35 @@ Bantry-VSU Integration Notes
 
 Bantry-VSU (``bantry_vsu``) is the compressed vector store unit of the server
 core. The chip holds one per core, 96 in all, and all copies are the same hard
-block. Release 1.0 is run 17, a build from a clean checkout (run record
-*Release 1.0*): the three product rules hold on its database as the
-rules report of that release counted them (counted with the router's
-patches, one trunk net of 365 reaches 17 nm past its access window; run
-record *Release 1.0*, section 10), and its sign-off fails on one class of corner spacing between clock trunk and
-signal shapes (section 10), so it is **not signed off**. The last build
-signed off flat on ASAP7 at 900 MHz, with SIGNOFF PASS in modes ``func``
-and ``shift``, is run 12, which breaks the trunk rule (run record
-*Sign-off build from a clean checkout*). Run 17 has run 12's floorplan,
-pins and power grid (the same scripts; its outline and floorplan checks
-give the same figures), so the geometry below that names run 12 holds for
-run 17. Run numbers are those of the run table, and each figure below
-names its run.
+block. These notes describe release 1.1, which is run 24 of the run table:
+``make signoff THREADS=8 ROUTE_THREADS=12`` in a fresh clone of commit
+f1a317e with ``build/`` linked to an empty folder and the locked limits
+beside the clone, built in two sittings at the same commit in the same
+clone (run record *Release 1.1*, section 1). Its sign-off gave SIGNOFF PASS
+in modes ``func`` and ``shift`` at 900 MHz, and the project's own checks,
+the three product rules among them, passed on the same database. Its views
+are committed in ``views/`` at commit a2be525, on which ``signoff run
+--release`` with that build gave SIGNOFF PASS with the locked limits, the
+committed views and the sign-off record applied. Every figure below is
+from run 24 unless another run is named.
 
 The main figures of one copy, and of 96 copies where they add, are listed
 below.
 
-=========================  ==================================  =========  ===
-Figure                     One copy                            96 copies  Run
-=========================  ==================================  =========  ===
-Die                        133.380 x 200.070 um, 26,685 um²    2.562 mm²  12
-Standard cells             77,391 and 3,756 taps, 1.2% SLVT               17
-SRAM macros                10 ``fakeregfile_64x64``            960        12
-Utilisation after routing  54.2% of the core                              12
-Full-load power            88.8 mW, of which SRAMs 69.8 mW     8.52 W     12
-Idle standard-cell power   2.245 mW at SS, 13.7% of 16.395 mW             12
-=========================  ==================================  =========  ===
+=========================  =====================================  =========
+Figure                     One copy                               96 copies
+=========================  =====================================  =========
+Die                        133.380 x 200.070 um, 26,685 um²       2.562 mm²
+Standard cells             77,779 and 3,756 taps, 1.2% SLVT
+SRAM macros                10 ``fakeregfile_64x64``               960
+Utilisation after routing  54.2% of the core
+Full-load power            88.8 mW, of which SRAMs 69.8 mW        8.52 W
+Idle standard-cell power   2.229 mW, 13.6% of 16.380 mW
+=========================  =====================================  =========
 
 The full-load power is that of the sign-off power check, at the typical
 corner on the workload window of the testbench, and the 96-copy figure
-assumes all units at full load. Both rest on the SRAM power of section 9.
+assumes all units at full load. Both rest on the SRAM power of section 3.2.
 
 2. Outline and pins
 ===================
@@ -50,14 +48,14 @@ assumes all units at full load. Both rest on the SRAM power of section 9.
 -----------
 
 The block is a rectangle of 133.380 um by 200.070 um, 1.5:1 with the long
-side north-south (run 12). The core, 129.060 um by 193.590 um, lies 2.160 um
+side north-south. The core, 129.060 um by 193.590 um, lies 2.160 um
 inside the east and west edges and 3.240 um inside the north and south edges.
 The margins hold the pin escapes and no cells. The ten SRAMs stand in two
 columns of five at the east side, 0.024 um above the south edge of the core
 on the M4 grid, the
 west column mirrored (``MY``) from x = 90.450 um and the east column
 unmirrored from x = 122.850 um, both from y = 3.264 um to y = 143.392 um, with
-a channel of 24.04 um between them (run 12). The floorplan and its
+a channel of 24.04 um between them. The floorplan and its
 derivation are given in the Bantry-VSU Specification, sections 8 and 9.5.
 
 Coordinates in these notes are in um from the south-west corner of the die,
@@ -78,7 +76,7 @@ and pins on the north and south edges on M5. Each pin is a rectangle of
 0.084 um by 0.024 um on M4, or 0.024 um by 0.084 um on M5, that touches the
 die edge. The pins are packed at a pitch of 0.096 um, two tracks, in groups
 inside the regions of the Bantry-VSU Specification, section 8.3. They are
-listed below by edge, with positions along the edge (run 12).
+listed below by edge, with positions along the edge.
 
 =====  =====  ====  ==========================================  ===================
 Edge   Layer  Pins  Ports                                       Span (um)
@@ -108,7 +106,7 @@ The supply pins are the M9 straps of the block's grid. Standard-cell rows
 carry followpin rails on M1 and M2, 0.018 um wide, and the rails and the
 M4 supply pins of the SRAMs are joined to the straps by single-cut via
 stacks that pass M5 to M7 on free tracks. The block draws no other supply
-shape on M3 to M7. The straps are listed below (run 12).
+shape on M3 to M7. The straps are listed below.
 
 =====  ====  ==========  ==========  ==========  ===================  ======  ===================
 Layer  Net   Direction   Width (um)  Pitch (um)  Centres (um)         Straps  Extent (um)
@@ -120,7 +118,7 @@ M8     VSS   horizontal  0.200       10.800      y 9.720 to 193.320   18      x 
 =====  ====  ==========  ==========  ==========  ===================  ======  ===================
 
 The M9 straps are centred on every 60th M7 track (tracks 60 to 2,040), none
-of them a reserved track (``make block-figures`` on run 23's placed database).
+of them a reserved track (``make block-figures``).
 The grid design is given in the Bantry-VSU Specification, section 8.4. The
 core must feed all 34 M9 straps, since the block's figure of section 3.2
 assumes each strap held at the supply along its whole length.
@@ -130,16 +128,17 @@ assumes each strap held at the supply along its whole length.
 
 The specification allows a static drop of 2.5% per rail, assuming 2 mW per
 SRAM. In a hierarchy the limit is shared out between the levels, because
-their drops add. The sign-off IR check of run 12 reported 2.47% (17.3 mV) on
-the worse rail. It feeds each supply net over its M9 pins along their whole
+their drops add. The sign-off IR check reported 2.47% (17.3 mV) on VSS,
+the worse rail, and 2.06% (14.4 mV) on VDD. It feeds each supply net over its M9 pins along their whole
 length, so the figure is the drop inside the block alone.
 
 The IR analysis did not use 2 mW per SRAM. The sign-off configuration sets
 2 mW for the macro, but the command adds that figure to the power that the SRAM
 model gives each instance on the workload, and the IR check runs at the
-power that the power check found. In run 12 each SRAM entered the IR
+power that the power check found. Each SRAM entered the IR
 analysis at about 6.98 mW (4.98 mW from the model and 2 mW added), which
-is the 69.8 mW of SRAM power in the power figure of section 1. That is 3.5
+is the 69.8 mW of SRAM power in the power figure of section 1 (69.77 mW
+for the ten). That is 3.5
 times the 20 mW that the specification assumes for ten SRAMs. No run has
 measured the drop at 2 mW per SRAM.
 
@@ -147,7 +146,7 @@ The check computes the drop at the typical corner and states it as a share
 of that corner's supply, 0.7 V, which is how 17.3 mV makes 2.47%. Against
 the 0.63 V of the SS corner the same 17.3 mV is 2.75%.
 
-On the figures of run 12 the block uses 2.47% of the 2.5% limit. This leaves
+The block uses 2.47% of the 2.5% limit. This leaves
 0.03% of the supply, about 0.2 mV at 0.7 V, for the core's grid from its
 supply down to the block's M9 straps.
 
@@ -157,7 +156,7 @@ supply down to the block's M9 straps.
 Every fourth M6 and M7 track is left to the core's routing over the block,
 as the third product rule requires (Bantry-VSU Specification, section 8.6).
 Counting the kit's tracks from 0, the first at 0.016 um, the reserved ones
-are tracks 2, 6, 10 and so on. They are listed below (run 12).
+are tracks 2, 6, 10 and so on. They are listed below.
 
 =====  ==========  ================================  ======  ================
 Layer  Direction   Centres (um)                      Tracks  Length
@@ -170,8 +169,9 @@ In the block database each reserved track carries a routing obstruction of
 minimum width (0.032 um) on its centre line, across the whole die. The
 block's wires on the neighbouring tracks keep only the minimum spacing to
 that width, so the core must route on these tracks at minimum width. The
-rules report of run 12 found no block shape on a reserved track (0 of
-56,292 M6 and 0 of 38,399 M7 shapes, supply stacks included).
+rules report (``views/rules_report.txt``) found no block shape on a
+reserved track (0 of 61,813 M6 and 0 of 39,276 M7 shapes, supply stacks
+included).
 
 Inside the outline the block uses M1 to M7 for its signals and clocks, apart
 from the reserved tracks, and M8 and M9 for its grid. The SRAMs block M1 to
@@ -205,25 +205,25 @@ run at 10 ns from one tester edge and are timed together (section 7).
 
 The insertion latency is the mean arrival of the clock at the block's
 registers, measured from the clock pin, in mode ``func`` without derates,
-on the routed database of run 17 and the SPEF of its views, one timing
+on the final database and the SPEF of the views, one timing
 session a corner (``make clock-latency``, ``scripts/clock_latency.tcl``).
 The figures are listed below, with the earliest and latest arrival.
 
 ============  =========  ==========================  ==========================  ==========================
 Clock         Sinks      SS                          TT                          FF
 ============  =========  ==========================  ==========================  ==========================
-``clk``       9,973      329.5 ps (303.6 to 373.2)   242.8 ps (222.9 to 279.4)   194.9 ps (177.8 to 226.9)
+``clk``       9,973      330.5 ps (305.1 to 376.0)   243.5 ps (223.8 to 282.1)   195.4 ps (178.2 to 229.5)
               registers
-``clk``       10 SRAMs   390.7 ps (373.6 to 401.9)   293.1 ps (278.5 to 302.8)   238.3 ps (224.8 to 247.4)
+``clk``       10 SRAMs   391.8 ps (374.0 to 403.1)   293.8 ps (278.8 to 303.6)   238.7 ps (225.0 to 247.8)
 ``ring_clk``  135        106.4 ps (102.2 to 116.3)   78.8 ps (75.6 to 85.9)      63.2 ps (60.4 to 68.8)
               registers
 ============  =========  ==========================  ==========================  ==========================
 
-The register skew of ``clk`` was 69.6 ps at SS and 49.1 ps at FF, and the
-port registers lay within 68.4 ps of each other at SS (run 17, project
-skew check). The ``ring_clk`` skew was 14.1 ps at SS (run 17). The sign-off
-clock check of run 12 gave a skew of 78.2 ps, a clock slew of 56.5 ps at
-TT and a port skew of 47.2 ps against 5% of the period (55.6 ps).
+The project's skew check gave a register skew of ``clk`` of 70.9 ps at SS
+and 51.3 ps at FF over the 9,973 registers, and 14.1 ps at SS for
+``ring_clk``. The sign-off clock check gave a skew of 71.8 ps, a clock slew
+of 58.9 ps at TT against 60 ps, and a port skew of 36.6 ps at SS against
+5% of the period (55.6 ps), over 1,184 port registers of ``clk``.
 
 5.3 Port budgets
 ----------------
@@ -262,15 +262,17 @@ the two arrivals moves all budgets by that amount.
 Every port is registered at the boundary except ``dr_ready``, which drives
 the load enable of the 610 drain output flops through a buffer tree and is
 timed against its 500 ps budget (Bantry-VSU Specification, section 9.3). The
-sign-off setup and hold slacks of run 17 are listed below.
+worst hold path at FF runs from ``dr_ready`` to the read enable of an
+SRAM, with +9.4 ps. The sign-off setup and hold slacks are listed below.
 
 ======  ======  =========  ========
 Mode    Corner  Setup      Hold
 ======  ======  =========  ========
-func    SS      +11.7 ps   +21.6 ps
-func    TT      +241.5 ps  +14.3 ps
-func    FF      +310.7 ps  +9.9 ps
-shift   SS      +855.0 ps  +21.6 ps
+func    SS      +7.6 ps    +21.8 ps
+func    TT      +239.0 ps  +14.6 ps
+func    FF      +313.5 ps  +9.4 ps
+shift   SS      +855.6 ps  +21.8 ps
+shift   FF      +925.3 ps  +9.4 ps
 ======  ======  =========  ========
 
 5.4 Drivers and loads
@@ -279,8 +281,8 @@ shift   SS      +855.0 ps  +21.6 ps
 All inputs, the clocks included, were timed as driven by a
 ``BUFx4_ASAP7_75t_L``, and all outputs as loaded by 4 fF. Each switching
 port has a buffer inside the block, and the worst slew was
-299.8 ps at SS and 311.1 ps at FF against the Liberty limit of 320 ps
-(run 17). A weaker driver
+301.5 ps at SS, 273.7 ps at TT and 289.1 ps at FF against the Liberty
+limit of 320 ps. A weaker driver
 or a larger load is outside the conditions that the block was signed off in.
 
 6. Resets
@@ -316,8 +318,8 @@ Reset alone                 During the reset                               After
 ======================
 
 The block has full scan with eight chains, from ``scan_in[i]`` to
-``scan_out[i]``. Run 12 stitched 10,107 flops into chains of 1,263 to 1,264
-flops. The 134 ``ring_clk`` flops form the head of chain 7 and are followed by
+``scan_out[i]``. The placement stitched 10,107 flops into chains of 1,263
+to 1,264 flops. The 134 ``ring_clk`` flops form the head of chain 7 and are followed by
 the lockup latch ``scan_lockup`` (``DLLx1_ASAP7_75t_L``) on ``ring_clk`` and
 then by ``clk`` flops. The scan flop ``SDFHx1_ASAP7_75t_L`` has only an
 inverting output, so the pattern is inverted once per flop along a chain.
@@ -328,46 +330,129 @@ inputs and opens the clock gates. Both clocks run at 10 ns (100 MHz) from one
 tester edge, and the lockup latch keeps the skew between the two trees from
 causing a hold failure at the crossing into the ``clk`` flops. Mode ``func``
 holds ``scan_en`` at 0. No mode times a change of ``scan_en``, so it should
-change only while both clocks are stopped. The chain flush of run 12 passed
-through all eight chains, but it is a zero-delay simulation. Shift timing
+change only while both clocks are stopped. The project's scan shift check
+shifted 1,296 bits through each of the eight chains of the final netlist
+with none wrong or unknown, but it is a zero-delay simulation. Shift timing
 comes from the ``shift`` mode of the sign-off (section 5.3).
+
 
 8. Hand-off views
 =================
 
-.. |release run| replace:: run 17
+8.1 Committed views
+-------------------
 
-``make views`` writes the hand-off views into ``build/bantry_vsu/views/``,
-and ``make check-views`` reads them back. The released views are
-those written by |release run|, the release run, whose view check passed
-(11 views read back). They are listed below.
+``make views`` writes the views of a finished build into
+``build/bantry_vsu/views/``, and ``make check-views`` reads them back. The
+views of run 24 that a chip team reads are committed in ``views/``. Each
+starts with a comment that names ``make views`` and run 24, and the
+sign-off's ``rebuilt`` check compares each with the one that a full build
+writes (``signoff/bantry_vsu.toml``, ``[[rebuilt]]``): files equal, Liberty
+figures within 1%. They are listed below.
 
-=============================  ========================================================
-File                           Content
-=============================  ========================================================
-``bantry_vsu.gds``             Layout of the routed and filled block
-``bantry_vsu.lef``             Abstract, with the reserved M6 and M7 tracks left open
-``bantry_vsu_func_ss.lib``     Timing model of mode ``func`` at SS
-``bantry_vsu_func_tt.lib``     Timing model of mode ``func`` at TT
-``bantry_vsu_func_ff.lib``     Timing model of mode ``func`` at FF
-``bantry_vsu.v``               Routed netlist without supply pins
-``bantry_vsu_pg.v``            Routed netlist with supply pins
-``bantry_vsu.spef``            Extracted parasitics of the routed block
-``bantry_vsu_func.sdc``        Constraints of mode ``func``
-``bantry_vsu_shift.sdc``       Constraints of mode ``shift``
-``rules_report.txt``           Report of the three product rules on the routed block
-=============================  ========================================================
+=============================  ================================================  ============
+File in ``views/``             Content                                           Size (bytes)
+=============================  ================================================  ============
+``bantry_vsu.lef``             Abstract (``make views``)                           2,305,152
+``bantry_vsu_func_ss.lib``     Timing model of mode ``func`` at SS                 1,015,489
+``bantry_vsu_func_tt.lib``     Timing model of mode ``func`` at TT                 1,013,915
+``bantry_vsu_func_ff.lib``     Timing model of mode ``func`` at FF                 1,012,328
+``bantry_vsu_func.sdc``        Constraints of mode ``func``                          500,034
+``bantry_vsu_shift.sdc``       Constraints of mode ``shift``                       1,791,726
+``rules_report.txt``           Report of the three product rules                         685
+=============================  ================================================  ============
 
-Each Liberty model is written in one session per corner. There is no
-Liberty model of mode ``shift``. The kit has one set of extraction rules, so
-one SPEF serves all corners. Where a figure of these notes differs from the
-views of the release run, the views apply.
+Each Liberty model is written in an OpenROAD session with its own corner
+alone, so the fast model carries the fast clock-to-output. There is no
+Liberty model of mode ``shift``: in ``shift`` the scan enable holds every
+clock gate open, and the timer passes no clock edge through a gate whose
+enable is tied high, so a ``shift`` model would leave out every register
+behind a gate. The scan ports are timed in the ``func`` models, and shift
+timing is the sign-off's (section 5.3). Each model times the ports against
+the block's own clock pins, so its clock-to-output and setup figures include
+the insertion latency of section 5.2.
 
-9. Estimates and what was not checked
-=====================================
+8.2 Build products
+------------------
 
-9.1 Estimates
--------------
+The GDS, the SPEF and the two routed netlists are not committed: the
+product's requirements keep netlists and layouts out of the repository.
+``make signoff`` (or ``make views`` on a finished build) writes them into
+``build/bantry_vsu/views/``. The files of run 24 are listed below with
+their SHA-256 sums, so that a rebuild can be compared with them.
+
+======================  ============  ================================================================
+File                    Size (bytes)  SHA-256
+======================  ============  ================================================================
+``bantry_vsu.gds``       145,430,826  cdf1e79e8b8e2a055ca5e66a2a1d715ad6c1d4aaf02d14603581b20b7b6480a4
+``bantry_vsu.spef``      172,091,594  f442a257382756bd071d590757c8b1388eabd4a5ad8bfc1f8fd3f862ad758c94
+``bantry_vsu.v``           9,260,849  91c456073230afdb41e63bde422f688941e454a096e3a98ac632ed043debfa19
+``bantry_vsu_pg.v``       11,594,561  6ffd809f3a4ace3d23fce9397e7ba6752858d2196cd19e6a7d14fd4987896cf3
+======================  ============  ================================================================
+
+The SRAMs have no layout in the kit, and the sign-off takes them as their
+LEF pins. The kit has one set of extraction rules, so one SPEF
+serves every corner.
+
+8.3 Abstract
+------------
+
+The abstract gives the block's outline, its signal pins (section 2.2), its
+supply pins (section 3.1) and obstructions for every other shape that the
+block draws on M1 to M7. The obstructions on M1 to M5 are merged shapes;
+those on M6 and M7 are the drawn shapes themselves, so that the reserved
+tracks of section 4 stay open. Around each signal pin the M4 and M5
+obstructions are cut back by 0.072 um, the layer's spacing to wide metal,
+and the block's own wire inside that cut-out is given as part of the pin,
+so a top router reaches each pin on its own layer. ``make check-views``
+checks that every shape that the block draws on M1 to M7 lies under a pin
+or an obstruction (item ``lef_cover``) and that no obstruction covers a
+reserved track.
+
+9. Top-level route test
+=======================
+
+``make top-route`` (``scripts/top_route.tcl``) places one copy of the block
+from ``views/bantry_vsu.lef``, unmirrored, with its origin on the 0.064 um
+grid, in a small top die with a top pin opposite each block pin on the
+matching side, joins every signal pin of the block to its top pin, and
+routes the top with the kit's technology LEF and the abstract only. In a
+second session it routes top nets over the block on reserved M6 and M7
+tracks, with every other M6 and M7 shape of the abstract as an
+obstruction, and checks each of their shapes against the block's
+obstructions for spacing. It passes when every net is routed and the
+detailed router reports no violation, and fails on an error, a missing
+file or an unrouted net.
+
+On the committed abstract of run 24 it gave:
+
+::
+
+   Input: views/bantry_vsu.lef
+       block pins by side: west 339 east 612 north 133 south 85
+       tracks: nets: 16, pins: 32, router violations: 0
+       nets: 1169, pins: 2338, router violations: 0
+   PASS top_route      1169 block pins routed to the die edge and connected,
+        none within minimum spacing of a block obstruction, 0 routing violations;
+        16 nets on reserved M6 and M7 tracks across the block, connected, none
+        within minimum spacing of a block obstruction, 0 routing violations
+
+The test was seen to fail on its bad input (``tests/cases/pin_covered.sh``,
+one pin covered by an obstruction on its own layer)::
+
+   FAIL top_route      1 shapes of 1 nets on or within minimum spacing of a
+        block obstruction (dr_valid)
+
+The test covers pin access and the reserved tracks from the abstract. It
+does not cover timing, the block's supply connections, mirrored or rotated
+copies, or the core's own routing density around the block; timing and
+layout sign-off stay with the ``signoff`` command on the flat block.
+
+10. Estimates, what was not checked and known weaknesses
+========================================================
+
+10.1 Estimates
+--------------
 
 The figures that rest on estimates are listed below.
 
@@ -375,54 +460,51 @@ The figures that rest on estimates are listed below.
 Estimate              Basis                                               Figures that rest on it
 ====================  ==================================================  ===============================================
 SRAM timing           ``fakeregfile_64x64`` has typical views only,       Setup and hold of the paths through the SRAMs,
-                      derated by 10% against 5% for the standard cells    the read data time of about 218 ps, the 50 ps
-                      to cover SS and FF                                  SRAM hold, and the Liberty models of the views
-SRAM power            The model's power on the workload plus 2 mW per     Full-load power, the SRAM share of 69.8 mW and
-                      instance (section 3.2)                              the IR drop of 2.47% (runs 12, 17)
-DRC                   The kit's deck ran on 59 of the die's 294 windows   DRC result of runs 12 and 17
+                      derated by 10% against 5% for the standard cells    the 50 ps SRAM hold, and the Liberty models of
+                      to cover SS and FF                                  the views
+SRAM power            The model's power on the workload plus 2 mW per     Full-load power, the SRAM share and the IR drop
+                      instance (section 3.2)                              of section 3.2
+DRC                   The kit's deck ran on 59 of the die's 294           DRC result of run 24
+                      windows
 Activity              Zero-delay simulation of the workload, so no        Power, idle ratio and IR drop
                       glitch power
 ====================  ==================================================  ===============================================
 
-9.2 Not checked
----------------
+10.2 Not checked
+----------------
 
 The following were not checked by any run:
 
 - the inside of the SRAMs, which have no layout, so their shapes in the GDS
-  are their LEF pins,
-- 23,178 DRC markers in 19 rules that stock blocks break too, which the
-  sign-off does not judge (run 12),
-- LVS against a kit deck, which the kit lacks (run 12 traced the wiring),
-- antennas, since ASAP7 has no antenna rules,
-- current density, dynamic IR drop, and the drop at 2 mW per SRAM or at SS,
+  are their LEF pins;
+- DRC markers of rules that the sign-off does not judge;
+- LVS against a kit deck, which the kit lacks (the sign-off traces the
+  wiring);
+- antennas, since ASAP7 has no antenna rules;
+- current density, dynamic IR drop, and the drop at 2 mW per SRAM or at SS;
 - timing of the block inside the core, and any check of the 96 copies
-  together, since the block was signed off alone against its budgets,
-- whether a router at the top can reach the block's pins in the abstract,
-  since the merged obstructions on M4 and M5 also cover the wires that meet
-  each pin (``make check-views`` reads every view back and confirms that no
-  obstruction on M6 or M7 covers a reserved track, but it routes nothing),
-- the timing models against flat timing of a top, since no top exists.
+  together: the block is signed off alone against its budgets, and the
+  Liberty models were not compared with flat timing of a top, since no top
+  exists;
+- a mirrored or rotated copy (section 2.1).
 
-10. Open sign-off item
-======================
+10.3 Known weaknesses
+---------------------
 
-The first product rule routes clock nets from the root down to the last
-buffer above the leaf level on M5 to M7 (Bantry-VSU Specification, section
-8.6). In run 12, the last build with SIGNOFF PASS, 295 of the 365 trunk
-nets had shapes below M5 farther than one row height (0.27 um) from a pin
-of their own net, up to 10.781 um. The route stage now routes the trunk
-nets first, with M2 to M4 open only in windows around their own pins, and
-the repair stage routes again with the trunk wires FIXED (run record
-*Clock trunks on M5 to M7*). On run 17's final database the rules report
-of that release passes all three rules (0 of 365 trunk nets off M5 to
-M7); counted with the router's patches, which that report did not read,
-``delaynet_15_clk`` reaches 0.287 um from its pin (1 of 365), and the
-sign-off passes every check but ``routing`` and ``drc``: 33 corner
-spacing violations between trunk and signal shapes, five of them also
-DRC markers (M3.S.6). Release 1.0 is therefore not signed off; the item is
-listed in the README and the pending list with its figures.
+The following are known and not fixed in release 1.1:
 
-The sign-off command does not judge this rule, and the project's rules
-report does. The rules report among the views gives its state in the
-released block.
+- The setup margin is +7.6 ps at SS. The worst path runs from
+  ``u_prefix_sum`` to a line register of ``u_line_cam`` through 18 logic
+  levels and loses 70.9 ps to clock skew, and all of the 100 worst setup
+  endpoints are in ``u_line_cam`` (run record *Release 1.1*, section 8).
+- The worst hold path at FF, ``dr_ready`` to an SRAM's read enable, has
+  +9.4 ps with the 500 ps budget and 0 ps minimum external delay of
+  section 5.3. A ``dr_ready`` that changes sooner after the edge at the
+  block's registers than that minimum delay allows breaks it.
+- A rebuild may turn a few cells differently after placement, so it need
+  not give these views byte for byte; the sign-off's ``rebuilt`` check
+  shows it.
+- Three pairs of clock trunk nets stay within spacing plus margin of each
+  other below M5 (``u_line_cam.clk_line[41]``, ``delaynet_3_clk``,
+  ``clknet_1_0__leaf_clk_check``); the sign-off reports none of them.
+- The IR drop of section 3.2 leaves the core's grid about 0.2 mV.
