@@ -53,7 +53,8 @@ section 1.1.
 ------------------
 
 The load port carries one message per line read by a load. A load that
-crosses a line sends two messages with the same age. Its signals are listed
+crosses a line sends two messages with the same age. A load sends at most
+two messages, one for each line that it reads. Its signals are listed
 below.
 
 ==============  ===  =====  =====  ======  =====  ==============================================
@@ -142,6 +143,9 @@ Name              Dir  Width  Clock       Budget    Side          Description
 ``scan_in``       in   8      both        own SDC   south         Scan chain inputs, chain *i* on bit *i*
 ``scan_out``      out  8      both        own SDC   south         Scan chain outputs
 ================  ===  =====  ==========  ========  ============  ==================================
+
+``ring_clk`` may stop while no ring packet is presented and neither reset is
+asserted, and the ``clk`` domain then keeps using its configuration copies.
 
 2. Rules of the core
 ====================
@@ -331,7 +335,8 @@ They cannot be read. They are listed below.
 =====  ===============  =====  ===========  =====  ========================================
 Index  Register         Bits   Data field   Reset  Meaning
 =====  ===============  =====  ===========  =====  ========================================
-0      high watermark   7      [6:0]        48     Occupancy at which draining starts
+0      high watermark   7      [6:0]        48     Occupancy at or above which draining
+                                                   starts
 1      low watermark    7      [6:0]        32     Occupancy at or below which it stops
 2      idle count       16     [15:0]       256    Cycles without a store before draining,
                                                    0 drains at all times
@@ -387,8 +392,8 @@ section is active.
 Trigger                    Result at the drain port
 =========================  ==========================================================
 High watermark             ``dr_valid`` rises in cycle 7 after the handshake of the
-                           store whose allocation brings occupancy to the high
-                           watermark
+                           store whose allocation brings occupancy to a value at or
+                           above the high watermark
 Low watermark              Draining stops in the first cycle whose occupancy is at or
                            below the low watermark. The four lines chosen before it
                            still leave, so with no store arriving occupancy settles
@@ -403,6 +408,10 @@ Head-line age              ``dr_valid`` rises in cycle *g* + 1,028, where *g* is
                            *g* + 1,024 is closed to merges and drains in order as it
                            commits
 =========================  ==========================================================
+
+A store that still writes the head line in S3 or S4 holds the read until
+its write (Bantry-VSU Specification, section 3.4), which can delay
+``dr_valid`` by up to two cycles against this table.
 
 An idle count above about 1,020 is pre-empted by the head-line age whenever
 a line is held, so the idle trigger is seen at the port only below that. The
@@ -655,9 +664,12 @@ reports are allowed and expected:
 - reports for loads that the core has already flushed.
 
 The core ignores a report for a load that it has flushed and not yet
-presented again. The unit never reports the age of a store, a retired age
-or an age that was never presented on the load port, and such a report is an
-error of the unit.
+presented again. A load flushed by an update presented in cycle *c* can
+still be reported up to cycle *c* + 2, also after its age has been given to
+a store or retired, and the core ignores that report. Apart from that case,
+the unit never reports the age of a store, a retired age or an age that was
+never presented on the load port, and such a report is an error of the
+unit.
 
 6.13 Cases whose order is free
 ------------------------------

@@ -385,8 +385,8 @@ once.
 
 Draining is wanted in a cycle when any of these hold:
 
-- The watermark state is set. It is set when occupancy reaches the high
-  watermark and cleared when occupancy falls to the low watermark or below.
+- The watermark state is set. It is set when occupancy is at or above the
+  high watermark and cleared when occupancy falls to the low watermark or below.
 - The high watermark is at or below the low watermark, and then every
   committed line drains.
 - ``st_ready`` is low for lack of space while the unit is out of reset.
