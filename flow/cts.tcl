@@ -80,35 +80,33 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
-# The ungated register tree is small, so its leaf nets cannot take twenty
-# macro clock pins of 25 fF each: joined to two leaf nets directly, the
-# macros were clocked 680 ps after the root against 300 ps at the
-# registers. Each macro instead gets a buffer of the tree's own size beside
-# its clock pins, driven from the net above the leaf buffer nearest to it,
-# so that it sits at the leaf level of the tree.
-proc register_leaf_nets {root_name} {
-  set leaves {}
-  set queue  [list [$::block findNet $root_name]]
+# The SRAM clock pins are leaves of the clk tree like the register clock
+# pins. The ungated register tree is small, so its leaf nets cannot take
+# twenty macro clock pins of 25 fF each: joined to two leaf nets directly,
+# the macros were clocked 680 ps after the root against 300 ps at the
+# registers. Each macro therefore gets a buffer of the tree's own size
+# beside its clock pins, and the ten buffers hang on one SRAM clock root
+# buffer at their centre. A feed buffer drives the root from beside the
+# driver of the ungated register tree net that it taps, so that the tap
+# takes one short branch and the register leaves keep their timing. The
+# tap is chosen by timing: the one that brings the macros' clock pins
+# nearest the middle of the registers' arrival window at SS on the
+# placement's estimated wires.
+proc ungated_tree_nets {root_name} {
+  set nets  {}
+  set queue [list [$::block findNet $root_name]]
   while {[llength $queue] > 0} {
     set net   [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    set leaf  0
+    lappend nets $net
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
       }
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
-        lappend queue [[[$iterm getInst] findITerm Y] getNet]
-      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]]} {
-        set leaf 1
-      }
-    }
-    if {$leaf} {
-      lappend leaves $net
     }
   }
-  return $leaves
+  return $nets
 }
 
 proc net_driver {net} {
@@ -117,48 +115,74 @@ proc net_driver {net} {
       return $iterm
     }
   }
-  error "net [$net getName] has no driver"
+  return ""
+}
+
+# Latest arrival at SS of a pin named in the database. The timer knows
+# the pin only once parasitics are estimated after the constraints.
+proc db_pin_arrival {iterm} {
+  set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    error "pin $name is not known to the timer"
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+proc sram_arrivals {} {
+  set arrivals {}
+  foreach net $::sram_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend arrivals [db_pin_arrival $iterm]
+      }
+    }
+  }
+  set sorted [lsort -real $arrivals]
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  return [list [expr {$sum / [llength $arrivals]}] [lindex $sorted 0] [lindex $sorted end]]
 }
 
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set leaf_nets [dict create]
-set macros    [dict create]
+set macros [dict create]
+set roots  {}
 foreach entry $sram_clocks {
   lassign $entry inst pin_name root_name
-  dict lappend macros [$inst getName] [list $pin_name $root_name]
-  if {![dict exists $leaf_nets $root_name]} {
-    dict set leaf_nets $root_name [register_leaf_nets $root_name]
+  dict lappend macros [$inst getName] $pin_name
+  if {$root_name ni $roots} {
+    lappend roots $root_name
   }
 }
+if {[llength $roots] != 1} {
+  error "the SRAM clock pins were on [llength $roots] nets ($roots), one expected"
+}
+set tap_nets [ungated_tree_nets [lindex $roots 0]]
 
+set feed     [odb::dbInst_create $block $sram_buffer sram_clock_feed]
+set feed_net [odb::dbNet_create $block sram_clock_feed]
+set root     [odb::dbInst_create $block $sram_buffer sram_clock_root]
+set root_net [odb::dbNet_create $block sram_clock_root]
+$feed_net setSigType CLOCK
+$root_net setSigType CLOCK
+[$feed findITerm Y] connect $feed_net
+[$root findITerm A] connect $feed_net
+[$root findITerm Y] connect $root_net
+
+set sram_nets {}
 set index 0
-dict for {name pins} $macros {
+dict for {name pin_names} $macros {
   set inst [$block findInst $name]
-  lassign [lindex $pins 0] pin_name root_name
-  lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
-
-  set best ""
-  foreach net [dict get $leaf_nets $root_name] {
-    lassign [[net_driver $net] getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no register leaf net of $root_name for $name"
-  }
-  set leaf_buffer [[net_driver $best] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
-
+  lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
   set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
   set net    [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect $root_net
   [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    [$inst findITerm [lindex $pin 0]] connect $net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $net
   }
   set macro_box [$inst getBBox]
   if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
@@ -168,11 +192,110 @@ dict for {name pins} $macros {
   }
   $buffer setLocation $buffer_x [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 51 [format "%s clocked by %s from %s, beside leaf buffer %s." $name \
-    [$buffer getName] [$parent getName] [$leaf_buffer getName]]
+  lappend sram_nets $net
   incr index
 }
+set sum_x 0
+set sum_y 0
+foreach net $sram_nets {
+  lassign [[net_driver $net] getAvgXY] found x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+$root setLocation [expr {int($sum_x / [llength $sram_nets])}] [expr {int($sum_y / [llength $sram_nets])}]
+$root setPlacementStatus PLACED
+
+proc join_root {tap} {
+  set input [$::feed findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $tap
+  set driver [[net_driver $tap] getInst]
+  lassign [$driver getLocation] x y
+  $::feed setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+  $::feed setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+
+# Register window of clk, with the macros not yet joined.
+set ::clock_tree_built 1
+read_mode_sdc func
+estimate_parasitics -placement
+set register_low  ""
+set register_high ""
+foreach pin [get_pins [all_registers -clock [get_clocks clk] -clock_pins]] {
+  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$register_low eq "" || $arrival < $register_low} {
+    set register_low $arrival
+  }
+  if {$register_high eq "" || $arrival > $register_high} {
+    set register_high $arrival
+  }
+}
+if {$register_low eq ""} {
+  error "no register clock pin of clk is timed"
+}
+set target [expr {($register_low + $register_high) / 2.0}]
+utl::info FLW 52 [format "Registers of clk arrive from %.1f to %.1f ps at SS; SRAM clock pins aimed at %.1f ps." \
+  $register_low $register_high $target]
+
+# Tap arrivals, at the output of each tap's driver.
+set taps [dict create]
+foreach net $tap_nets {
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    dict set taps $net [db_pin_arrival $driver]
+  }
+}
+
+# Each join measures the delay from the tap's driver to the macros' clock
+# pins; that delay picks the next tap, up to six joins, and the tap whose
+# measured mean arrival is nearest the target stays.
+set delay    120.0
+set tried    {}
+set best_tap ""
+for {set attempt 0} {$attempt < 6} {incr attempt} {
+  set choice ""
+  dict for {net arrival} $taps {
+    if {$net in $tried} {
+      continue
+    }
+    set error [expr {abs($arrival + $delay - $target)}]
+    if {$choice eq "" || $error < $choice_error} {
+      set choice $net
+      set choice_error $error
+    }
+  }
+  if {$choice eq "" || ($best_tap ne "" && $choice_error >= abs($best_mean - $target))} {
+    break
+  }
+  join_root $choice
+  lappend tried $choice
+  lassign [sram_arrivals] mean low high
+  set delay [expr {$mean - [dict get $taps $choice]}]
+  utl::info FLW 53 [format "SRAM clock root on %s: SRAM clock pins at %.1f ps mean, %.1f to %.1f ps." \
+    [$choice getName] $mean $low $high]
+  if {$best_tap eq "" || abs($mean - $target) < abs($best_mean - $target)} {
+    set best_tap  $choice
+    set best_mean $mean
+  }
+  if {abs($mean - $target) <= 5.0} {
+    break
+  }
+}
+if {[[$feed findITerm A] getNet] ne $best_tap} {
+  join_root $best_tap
+}
 detailed_placement
+estimate_parasitics -placement
+lassign [sram_arrivals] mean low high
+utl::info FLW 51 [format "SRAM clock root on %s after legalisation: SRAM clock pins at %.1f ps mean, %.1f to %.1f ps, registers %.1f to %.1f ps (SS, estimated wires)." \
+  [$best_tap getName] $mean $low $high $register_low $register_high]
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree

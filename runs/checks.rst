@@ -26,8 +26,9 @@ outline       ``outline.tcl``                  die aspect, utilisation at the fl
                                                instance placed and inside the core, signal         46% within 1 point,
                                                shapes above M7, supply shapes on M3 to M7          M1 to M7, M8 and M9
 vt_share      ``vt_share.tcl``                 SLVT cells among the standard cells                 35%
-clock_skew    ``clock_skew.tcl``               spread of clock arrival at all registers and at     80 ps
-                                               the port registers, SS and FF each in a session
+clock_skew    ``clock_skew.tcl``               spread of clock arrival over all leaves (register   80 ps
+                                               and SRAM clock pins) and at the port registers,
+                                               SS and FF each in a session
 rules         ``rules_report.tcl``             clock trunk shapes off M5 to M7, a free site        none
                                                beside every cell with five or more signal pins,
                                                block shapes on the reserved M6 and M7 tracks
@@ -332,8 +333,8 @@ in sections 4 and 6.
 - The rules check judges padding within a row only, allows clock trunk shapes
   below M5 within 0.27 um of a pin of their own net, and does not read the
   hand-off abstract, which must leave the reserved tracks open.
-- The skew check takes the latest rising arrival at each register without
-  derates, and leaves out the clock gates and the SRAM clock pins.
+- The skew check takes the latest rising arrival at each leaf without
+  derates, and leaves out the clock gates, which sit inside the tree.
 - The SLVT share counts cells, not area or leakage.
 - The scan flush is a zero-delay simulation with 20 ps clock to output, so it
   shows connection and order, not shift timing.

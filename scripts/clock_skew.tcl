@@ -1,6 +1,6 @@
 #!/bin/sh
 # ============================================================================
-# clock_skew.tcl : clock arrival spread at the registers
+# clock_skew.tcl : clock arrival spread at the leaves of each clock tree
 # ============================================================================
 # restart under openroad, one session a corner \
 status=0; for corner in ss ff; do env BUILD="${BUILD:-build/bantry_vsu}" CHECK_INPUT="${1:-build/bantry_vsu/6_final.odb}" CHECK_CORNER=$corner openroad -exit -no_init -no_splash -threads "${THREADS:-4}" "$0" || status=1; done; exit $status
@@ -155,8 +155,9 @@ if {$routed} {
 # ----------------------------------------------------------------------------
 # Arrival spread
 # ----------------------------------------------------------------------------
-# Registers are flops and latches, the lockup latch included. Clock gates
-# and the SRAM macros are left out.
+# The leaves of a tree are the clock pins of the registers (flops and
+# latches, the lockup latch included) and of the SRAM macros. Clock gates
+# sit inside the tree and are not leaves.
 proc spread {pins} {
   set low  ""
   set high ""
@@ -179,22 +180,48 @@ proc spread {pins} {
   return [list $low $high [llength $pins] "earliest $low_pin, latest $high_pin"]
 }
 
-proc register_pins {clock} {
-  set pins {}
+proc macro_pin {pin} {
+  return [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+}
+
+# The timer lists one clock pin of each SRAM among the registers; its
+# other clock pins are found on the macro as the input pins that the clock
+# reaches.
+proc leaf_pins {clock} {
+  set pins   {}
+  set macros {}
   foreach pin [get_pins -quiet [all_registers -clock [get_clocks $clock] -clock_pins]] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    if {[string match ICG* [$master getName]]} {
+      continue
+    }
+    if {[$master isBlock]} {
+      if {$inst ni $macros} {
+        lappend macros $inst
+      }
       continue
     }
     lappend pins $pin
+  }
+  foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set pin  [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin ne "" && [sta::is_clock $pin]} {
+        lappend pins $pin
+      }
+    }
   }
   return $pins
 }
 
 proc judge {item pins} {
   if {[llength $pins] == 0} {
-    verdict $item 0 "no register clock pins found"
+    verdict $item 0 "no leaf clock pins found"
     return
   }
   lassign [spread $pins] low high count where
@@ -202,14 +229,49 @@ proc judge {item pins} {
     verdict $item 0 $where
     return
   }
+  set macros 0
+  foreach pin $pins {
+    if {[[macro_pin $pin] isBlock]} {
+      incr macros
+    }
+  }
   set skew [expr {$high - $low}]
   verdict $item [expr {$skew <= $::skew_limit}] \
-    [format "%.1f ps over %d registers, arrivals %.1f to %.1f ps, limit %.0f ps" $skew $count $low $high $::skew_limit]
+    [format "%.1f ps over %d leaves (%d registers, %d SRAM clock pins), arrivals %.1f to %.1f ps, limit %.0f ps" \
+       $skew $count [expr {$count - $macros}] $macros $low $high $::skew_limit]
   puts $::report "    $where"
 }
 
+# The arrival windows of the registers and of the SRAM clock pins are
+# listed apart, for diagnosis; the verdict is the one over all leaves.
+proc windows {clock pins} {
+  foreach kind {registers SRAM} {
+    set part {}
+    foreach pin $pins {
+      if {[[macro_pin $pin] isBlock] == ($kind eq "SRAM")} {
+        lappend part $pin
+      }
+    }
+    if {[llength $part] == 0} {
+      continue
+    }
+    lassign [spread $part] low high count
+    if {$low eq ""} {
+      continue
+    }
+    set sum 0.0
+    foreach pin $part {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    puts $::report [format "    %s %s: %d pins, %.1f to %.1f ps, mean %.1f ps" $clock $kind $count $low $high \
+      [expr {$sum / $count}]]
+  }
+}
+
 foreach clock $clocks {
-  judge skew_${clock}_$corner [register_pins $clock]
+  set pins [leaf_pins $clock]
+  judge skew_${clock}_$corner $pins
+  windows $clock $pins
 }
 
 # Port registers: the first registers behind the data inputs and the last
@@ -273,7 +335,7 @@ set port_instances [port_registers]
 puts $report "    Port registers: [dict size $port_instances]"
 foreach clock $clocks {
   set pins {}
-  foreach pin [register_pins $clock] {
+  foreach pin [leaf_pins $clock] {
     # The database escapes brackets in names and the timer does not.
     set name [string map {\\ {}} [get_full_name $pin]]
     if {[dict exists $port_instances [string range $name 0 [string last / $name]-1]]} {

@@ -6,7 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 good=${1:-build/bantry_vsu/6_final.odb}
-cases=(off_outline slvt_swap clock_pin_skew padding_removed reserved_shape clock_m3 trunk_patch wire_type_altered chain_cut reset_lost power_toggle views_bloated views_uncovered views_unbannered pin_covered)
+cases=(off_outline slvt_swap clock_pin_skew sram_clock_late padding_removed reserved_shape clock_m3 trunk_patch wire_type_altered chain_cut reset_lost power_toggle views_bloated views_uncovered views_unbannered pin_covered)
 missed=0
 
 # The placement check's case reads the placed database beside the good one.
