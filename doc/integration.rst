@@ -16,8 +16,10 @@ block. These notes describe release 1.1, which is run 24 of the run table:
 f1a317e with ``build/`` linked to an empty folder and the locked limits
 beside the clone, built in two sittings at the same commit in the same
 clone (run record *Release 1.1*, section 1). Its sign-off gave SIGNOFF PASS
-in modes ``func`` and ``shift`` at 900 MHz, and the project's own checks,
-the three product rules among them, passed on the same database. Its views
+in modes ``func`` and ``shift`` at 900 MHz with the three product rules
+held. It misses the specification's clock skew of 80 ps over the leaves of
+the ``clk`` tree: the SRAM clock pins arrive after the latest register, and
+the spread over all leaves is 98.0 ps at SS (section 5.2). Its views
 are committed in ``views/`` at commit a2be525, on which ``signoff run
 --release`` with that build gave SIGNOFF PASS with the locked limits, the
 committed views and the sign-off record applied. Every figure below is
@@ -214,13 +216,21 @@ Clock         Sinks      SS                          TT                         
 ============  =========  ==========================  ==========================  ==========================
 ``clk``       9,973      330.5 ps (305.1 to 376.0)   243.5 ps (223.8 to 282.1)   195.4 ps (178.2 to 229.5)
               registers
-``clk``       10 SRAMs   391.8 ps (374.0 to 403.1)   293.8 ps (278.8 to 303.6)   238.7 ps (225.0 to 247.8)
+``clk``       10 SRAM    391.8 ps (374.0 to 403.1)   293.8 ps (278.8 to 303.6)   238.7 ps (225.0 to 247.8)
+              read
+              clocks
 ``ring_clk``  135        106.4 ps (102.2 to 116.3)   78.8 ps (75.6 to 85.9)      63.2 ps (60.4 to 68.8)
               registers
 ============  =========  ==========================  ==========================  ==========================
 
-The project's skew check gave a register skew of ``clk`` of 70.9 ps at SS
-and 51.3 ps at FF over the 9,973 registers, and 14.1 ps at SS for
+The SRAM row counts the ten read clock pins; each write clock pin is on
+the net of its read clock pin. Over every leaf of the ``clk`` tree,
+registers and SRAM clock pins, the clock arrives within 98.0 ps at SS,
+79.8 ps at TT and 69.6 ps at FF: the SRAMs are clocked 61.3 ps after the
+registers' mean at SS, and the spread misses the specification's 80 ps at
+SS. Every path from a register into an SRAM needs that much more hold
+delay, and every path out of an SRAM loses it from its setup slack. The spread over the
+registers alone is 70.9 ps at SS and 51.3 ps at FF, and 14.1 ps at SS for
 ``ring_clk``. The sign-off clock check gave a skew of 71.8 ps, a clock slew
 of 58.9 ps at TT against 60 ps, and a port skew of 36.6 ps at SS against
 5% of the period (55.6 ps), over 1,184 port registers of ``clk``.

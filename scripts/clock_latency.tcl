@@ -53,13 +53,31 @@ set report [open $reports/clock_latency_$corner.txt w]
 puts $report "Database: $input, corner $corner, mode func, no derates, wires $wires"
 puts $report [format "%-9s %-9s %6s %10s %10s %10s" clock sinks count earliest mean latest]
 foreach clock {clk ring_clk} {
+  # The timer lists one clock pin of each SRAM among the registers; its
+  # other clock pins are the macro's input pins that the clock reaches.
   set groups [dict create registers {} srams {}]
+  set macros {}
   foreach pin [get_pins -quiet [all_registers -clock [get_clocks $clock] -clock_pins]] {
-    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    set inst   [[sta::sta_to_db_pin $pin] getInst]
+    set master [$inst getMaster]
     if {[$master isBlock]} {
-      dict lappend groups srams $pin
+      if {$inst ni $macros} {
+        lappend macros $inst
+      }
     } elseif {![string match ICG* [$master getName]]} {
       dict lappend groups registers $pin
+    }
+  }
+  foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set pin  [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin ne "" && [sta::is_clock $pin]} {
+        dict lappend groups srams $pin
+      }
     }
   }
   dict for {group pins} $groups {
