@@ -161,10 +161,12 @@ if {[llength $roots] != 1} {
 }
 set tap_nets [ungated_tree_nets [lindex $roots 0]]
 
+# A net never takes an instance's name: SPEF writes a net's inner nodes as
+# NET:N, which a reader takes for pin N of the instance of that name.
 set feed     [odb::dbInst_create $block $sram_buffer sram_clock_feed]
-set feed_net [odb::dbNet_create $block sram_clock_feed]
+set feed_net [odb::dbNet_create $block sram_clock_feed_net]
 set root     [odb::dbInst_create $block $sram_buffer sram_clock_root]
-set root_net [odb::dbNet_create $block sram_clock_root]
+set root_net [odb::dbNet_create $block sram_clock_root_net]
 $feed_net setSigType CLOCK
 $root_net setSigType CLOCK
 [$feed findITerm Y] connect $feed_net

@@ -47,7 +47,11 @@ proc slew_violating_nets {limit file} {
     if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
       error "slew report line not understood: $line"
     }
+    # The timer writes names as they are; the database escapes brackets.
     set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "slew report names $inst_name, which is not in the database"
     }
