@@ -344,3 +344,28 @@ in sections 4 and 6.
   delays, and leaves the SRAMs out. It builds the netlist simulation with the
   testbench and RTL of the checkout, which must be the ones the database was
   built from. The Verilator build of the netlist takes about 20 minutes.
+
+9. Skew over all leaves
+=======================
+
+The skew check counts the twenty SRAM clock pins with the register clock
+pins (commit 5eb7167). The bad-input case ``sram_clock_late`` reaches the
+SRAM clock root through four extra BUFx12f placed at the root without
+wires. Results (run record *SRAM clock pins as leaves of the tree*):
+
+=================================  ==================  ==================  ===============
+Database                           Good                Bad                 Case
+=================================  ==================  ==================  ===============
+Run 25's joined tree before        —                   fail, 144.1 ps      PASS
+repair (placement estimate)
+Run 25's routed database, SRAM     pass, 70.5 ps       fail, 98.3 ps       PASS
+clock nets renamed
+Run 25's routed database as        fail, 88.5 ps       pass, 70.5 ps       FAIL, not
+built (SRAM root's wires lost)     (SRAM clocks                            caught
+                                   early)
+=================================  ==================  ==================  ===============
+
+On the third database the good input already fails, with the SRAM clocks
+read early, and the four buffers bring them back inside the window; the
+case assumes SRAM clocks inside the window and is listed as not caught
+there. The whole bad-input suite was not run on these databases.

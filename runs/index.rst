@@ -33,6 +33,8 @@ Run  Commit   Stage   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  
 22   8b6eaaf  final   +7.6      0         +9.4       0         0    —           Clock trunks on M5 to M7
 23   9d58443  route   +11.5     0         +4.7       0         8    —           Release 1.1
 24   f1a317e  final   +7.6      0         +9.4       0         0    —           Release 1.1
+25   5eb7167  route   −39.5     −2,097    +9.4       0         35   —           SRAM clock pins as leaves
+26   f75e323  cts     —         —         —          —         —    —           SRAM clock pins as leaves
 ===  =======  ======  ========  ========  =========  ========  ===  ==========  ============================
 
 Area is the cell area with the macros (2,341 um2) and, after placement, the
@@ -79,3 +81,9 @@ keep-out stage and carried on with the same command in the same clone and
 build folder. ``SIGNOFF PASS``, 28 checks, both modes, with every own
 check passing; its views are committed at a2be525. The records are in this
 folder under the titles named.
+Run 25 is ``make signoff`` in a fresh clone through placement at efb9c2f,
+carried on at 5eb7167 with the mended clock tree stage; it was routed and
+stopped in the repair stage. Its row gives the timing of its routed
+database read with the two SRAM clock nets renamed (see its record), and
+its DRC column the router's violations left. Run 26 is the same command
+at f75e323 from the clock tree stage; it was stopped with the session.

@@ -1,0 +1,221 @@
+======================================
+SRAM clock pins as leaves of the tree
+======================================
+
+1. Case
+=======
+
+The requirements set "Skew within 80 ps", and the Bantry-VSU
+Specification, section 8.5, balances the tree to within 80 ps at its
+leaves. The twenty SRAM clock pins (``rclk`` and ``wclk`` of ten macros)
+are leaves of the ``clk`` tree like the 9,973 register clock pins.
+
+Release 1.1 (run 24) misses the requirement. Its clock latency figures
+(``make clock-latency`` on the final database and the views' SPEF, mode
+``func``, no derates; integration notes, section 5.2) give:
+
+======  ===========================  ===========================  ==========  ==========
+Corner  Registers                    SRAM read clock pins         Spread,     Spread,
+                                                                  registers   all leaves
+======  ===========================  ===========================  ==========  ==========
+SS      305.1 to 376.0 ps            374.0 to 403.1 ps            70.9 ps     98.0 ps
+TT      223.8 to 282.1 ps            278.8 to 303.6 ps            58.3 ps     79.8 ps
+FF      178.2 to 229.5 ps            225.0 to 247.8 ps            51.3 ps     69.6 ps
+======  ===========================  ===========================  ==========  ==========
+
+The SRAM clock pins arrived 61.3 ps after the registers' mean at SS. The
+project's skew check left out every macro and clock gate and passed the
+registers alone at 70.9 ps; the sign-off ``clocks`` check's skew figure
+(71.8 ps) also counts registers only. The latency script counted one clock
+pin of each macro (``rclk``), since the timer lists only that pin among
+the register clock pins; each ``wclk`` is on the net of its ``rclk``.
+
+2. Cause
+========
+
+The clock tree stage gave each macro a BUFx12f beside its clock pins and
+joined its input to the net above the register leaf buffer nearest to the
+macro. The chains of run 25's placement with that join (section 3), timed
+as the clock tree stage times them (placement estimate, clock wires on
+M5, derates of the SDC), show where the time goes, for the macro at the
+south-west corner:
+
+::
+
+   sram_clock_buffer_0 (101.1, 28.9) 373.4 ps
+     <- clkbuf_3_2_0_clk_regs (83.6, 73.4) 316.5 ps
+     <- clkbuf_1_0_0_clk_regs (79.2, 67.0) 286.0 ps
+     <- clkbuf_0_clk_regs (77.2, 100.2) 258.6 ps
+
+Six of the ten SRAM buffers hung on the one net ``clknet_3_2_0_clk_regs``
+(fanout 9), up to 81 um (x plus y) from its driver. From the input of the
+driver of the joined net to the SRAM buffer's input took 39 to 58 ps, and
+from the SRAM buffer's input to the macro's clock pins, with 50 fF of
+clock pins, 53 to 58 ps more. The registers' mean arrival (358.6 ps) lies
+about 42 ps after the inputs of those drivers (316.2 to 316.5 ps), so the
+macros arrived some 50 to 75 ps after it, past the latest register.
+
+3. Joins compared on run 25's placement
+=======================================
+
+Each join was made on the tree that ``clock_tree_synthesis`` built on run
+25's placement (``4_place.odb``, identical inputs to run 24's), before
+timing repair, and timed with ``scripts/diagnosis/sram_clock_probe.tcl``
+or the same commands inside the stage: the flow's two corners, the SDC's
+derates and placement-estimated wires with clock wires on M5. The figures
+are the latest arrival at SS.
+
+=================================  ====================  ====================  ==========
+Join                               Registers             SRAM clock pins       All leaves
+=================================  ====================  ====================  ==========
+Release 1.1: net above the         336.2 to 404.1 ps     408.3 to 432.1 ps     95.9 ps
+nearest leaf buffer
+Each macro's buffer on the tree    336.6 to 429.6 ps     248.9 to 429.2 ps     180.7 ps
+net, within 80 um, whose
+arrival predicts the register
+window's middle (up to four
+joins each)
+One SRAM clock root beside the     336.6 to 403.6 ps     323.9 to 382.4 ps     79.7 ps
+tap's driver, the ten buffers on
+its net, tap chosen by timing
+SRAM clock root at the buffers'    336.6 to 405.7 ps     352.5 to 380.1 ps     69.1 ps
+centre, a feed buffer beside the
+tap's driver, tap chosen by
+timing
+=================================  ====================  ====================  ==========
+
+The second join hung long branches on nets high in the register tree,
+which loaded them and moved the registers below them (the latest register
+from 404.1 to 429.6 ps), and its prediction left out the branch's own wire,
+so that several macros ended far from the target. The third kept the
+register window but put the ten buffers on one long net from the tap's
+position, and the SRAM clock pins spread over 58.6 ps. The fourth keeps
+the tap's branch short, puts the long wire on a two-pin net of its own,
+and drives the ten buffers from their centre, which brings the SRAM
+clock pins within 27.6 ps of each other; it is the mend.
+
+The project's skew check, whose placement estimate uses the kit's clock
+wire resistance (about 51 ohm/um against 19 on M5) and no derates, gave
+103.2 ps at SS on the first join (``FAIL``) and 80.6 ps at SS, 77.3 ps at
+FF on the fourth; its placement figures are not the routed ones, since the
+clock nets are routed on M5 to M7.
+
+4. Mend
+=======
+
+Commit 5eb7167 changes the clock tree stage (``flow/cts.tcl``, section
+*SRAM clock pins on the register tree*):
+
+- the ten SRAM clock buffers stay beside their macros' clock pins and
+  hang on one new buffer, ``sram_clock_root``, placed at their centre;
+- a second new buffer, ``sram_clock_feed``, beside the driver of a net of
+  the ungated register tree (the tap), drives the root, so that the tap
+  takes one short branch;
+- the tap is chosen by timing: the register window of ``clk`` is measured
+  with the macros not yet joined, its middle is the target, and each join
+  measures the delay from the tap's driver to the SRAM clock pins and picks
+  the tap whose arrival plus that delay is nearest the target, up to six
+  joins, keeping the nearest measured.
+
+The same commit makes the skew check (``scripts/clock_skew.tcl``) count
+every SRAM clock pin with the registers, lists the two windows apart in
+its report, and adds the bad-input case ``sram_clock_late``. Commit
+2a509c4 makes the latency script count both clock pins of each macro.
+
+5. Run 25
+=========
+
+Run 25 is ``make signoff THREADS=8 ROUTE_THREADS=12`` in a fresh clone,
+with ``build/`` linked to an empty folder: synthesis to placement at
+efb9c2f (22:16 to 22:27 UTC on 2026-12-23), then the same command after
+``git pull`` at 5eb7167, which started at the clock tree stage (the
+placement's inputs have the same content at both commits). The figures
+below are from the stage reports and logs.
+
+==================  ==========  ===================================================
+Stage               Wall time   Result
+==================  ==========  ===================================================
+placement           10 min      as run 24's inputs
+clock tree          19 min      SRAM clock root on ``delaynet_37_clk`` after five
+                                joins; setup +20.7 ps at SS, hold +15.0 ps at FF;
+                                2,962 hold buffers; 73,828 standard cells (run 12
+                                with the old join: 74,432); clock slew 63.8 ps at
+                                SS (estimated)
+global route        35 min      0 overflow (31.7% usage, M3 52.1%); setup −46.2 ps
+                                before repair, +1.3 ps after it; hold +34.1 ps at
+                                SS and +18.4 ps at FF
+trunk steps         7 min       367 trunk nets (the feed and root nets added),
+                                batches of 81, 22 and 5, then 7
+signal route        170 min     31,219 violations after the first iteration, 35
+                                left after the last; extracted: setup −39.5 ps at
+                                SS, hold +7.7 ps at FF, 76,759 standard cells
+                                (read with the fault of section 6)
+repair              stopped     the slew split stopped on its first line
+                                (section 6)
+==================  ==========  ===================================================
+
+6. Two faults found by run 25
+=============================
+
+**SRAM clock nets named as instances.** The stage named the feed and root
+nets as their buffers (``sram_clock_feed``, ``sram_clock_root``). SPEF
+writes a net's inner nodes as ``NET:N``, and the reader took
+``sram_clock_root:71`` for pin 71 of the instance ``sram_clock_root``
+(``STA-1652``, pin not found), so the spine's wires were lost from every
+timing session that read the SPEF: the route stage's report and the skew
+check alike. With them lost, the skew check gave the SRAM clock pins at
+287.3 to 288.8 ps at SS, before the earliest register (305.3 ps), and
+failed at 88.5 ps. Commit f75e323 names the nets ``sram_clock_feed_net``
+and ``sram_clock_root_net``. On a copy of run 25's routed database with
+only those two nets renamed, the skew check, extracting again, read no
+``STA-1652`` and gave:
+
+======  =====================  =====================  ==========  ======
+Corner  Registers              SRAM clock pins        All leaves  Check
+======  =====================  =====================  ==========  ======
+SS      305.3 to 375.8 ps      319.9 to 340.9 ps      70.5 ps     PASS
+FF      178.8 to 234.5 ps      189.0 to 210.5 ps      55.7 ps     PASS
+======  =====================  =====================  ==========  ======
+
+The SRAM clock pins' mean (335.1 ps) lies 3.6 ps after the registers'
+mean (331.5 ps); release 1.1 had them 61.3 ps after it. This is the
+routed result of the mend, on a database whose signal route left 35
+violations and which has had no repair, ECO or sign-off.
+
+The bad-input case ``sram_clock_late`` on that renamed copy: the good
+database passes ``skew_clk_ss`` at 70.5 ps; with the root reached through
+four extra BUFx12f the SRAM clock pins move to about 380 ps and the check
+fails at 98.3 ps over all leaves (``PASS sram_clock_late``). Run on the
+copy with the fault (SRAM clocks read early), the same case did not catch
+the bad input: the four buffers brought the early SRAM clocks back inside
+the register window (70.5 ps, ``FAIL sram_clock_late``); the case needs a
+good database whose SRAM clocks are inside the window, as it says.
+
+Timed on the renamed copy with the SPEF of the skew check for each corner,
+setup at SS is −39.5 ps (TNS −2,096.7 ps) and hold at FF +9.4 ps. The
+worst path is the one that limits run 24, from ``u_prefix_sum.s2_line_a``
+to the line register of ``u_line_cam.g_line[51]`` (run 24's route stage
+read +11.5 ps on that family); the 30 worst endpoints are all in
+``g_line[51].line``. No SRAM path is among them. The cause of the 51 ps
+is not yet read from the path; the repair, keep-out, mend and ECO stages
+did not run on this database.
+
+**Slew split and bracketed names.** The repair stage's slew split looked
+up the timer's instance names in the database without the database's
+escaped brackets and stopped on ``u_store_in.s0_data[89]$_DFF_P_``.
+Commit f75e323 looks the name up escaped as well. Run alone on run 25's
+routed database, the split then stopped on the next fault: ``net13667``
+is over the slew limit with one load, which a split cannot serve. Its
+driver is the hold buffer ``hold13669`` (HB4xp67) at (5.0, 72.8), and its
+load the flop ``u_store_in.s0_data[89]`` at (4.3, 91.7), about 19 um away,
+with 397.6 ps of slew at SS; ``hold13626`` drives
+``u_store_in.s0_data[45]`` the same way (380.3 ps). Run 24 met no such
+net. The repair stage has no move for a net with one load; that is open.
+
+7. Run 26
+=========
+
+Run 26 is the same command in the same clone at f75e323, started at
+03:21 UTC on 2026-12-24 from the clock tree stage (the placement is run
+25's). It was stopped when the session ended; its record continues in
+the next one, together with the repair stage's move for single-load nets.

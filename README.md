@@ -18,12 +18,19 @@ colour, is in `runs/layout.png`.
 
 ## Release 1.1
 
-Release 1.1 is run 24, and it is signed off. Its sign-off gave `SIGNOFF
-PASS bantry_vsu: 28 passed` in modes `func` and `shift` at 900 MHz with
-the three product rules held, every own check of the project passed on
-the same database, and the release check on the commit that holds its
-views gave `SIGNOFF PASS bantry_vsu: 30 passed` with `lock`, `rebuilt` and
-`record` applied. Every figure in this README is from run 24 unless another run is named.
+Release 1.1 is run 24. Its sign-off gave `SIGNOFF PASS bantry_vsu: 28
+passed` in modes `func` and `shift` at 900 MHz with the three product rules
+held, and the release check on the commit that holds its views gave
+`SIGNOFF PASS bantry_vsu: 30 passed` with `lock`, `rebuilt` and `record`
+applied. **Release 1.1 misses one requirement, "Skew within 80 ps"**: over
+every leaf of the `clk` tree, the registers and the SRAM clock pins, its
+clock arrives within 98.0 ps at SS. The block is therefore not signed off
+against the requirements. The project's skew check of that run left out
+the SRAM clock pins and passed it at 70.9 ps over the registers alone; it
+now counts every leaf. The clock tree stage is mended (section *Clock
+tree*), and the build that carries the mend, run 25, has not reached
+sign-off. Every figure in this README is from run 24 unless another run is
+named.
 
 The release was built with
 
@@ -54,6 +61,43 @@ Release 1.0 is run 17, which does not meet the release bars (run record
 RTL freeze: the RTL is frozen at commit e21532b. Later RTL changes need a
 reason from a report, a review or a failing test.
 
+## Clock tree
+
+The SRAM clock pins are leaves of the `clk` tree like the register clock
+pins. In release 1.1 each SRAM's clock buffer hung on the net above the
+register leaf buffer nearest to it, and the SRAMs were clocked 61.3 ps
+after the registers' mean at SS, past the latest register. The clock tree
+stage (`flow/cts.tcl`, commit 5eb7167) now hangs the ten SRAM clock
+buffers on one SRAM clock root at their centre, fed from beside a net of
+the ungated register tree, and picks that net by timing so that the SRAM
+clock pins arrive at the middle of the registers' window at SS. On run
+25's placement, timed as the stage times it (estimated wires), the SRAM
+clock pins arrive from 352.4 to 380.1 ps inside the registers' 336.2 to
+405.7 ps (69.4 ps over all leaves), where the release 1.1 join gave 408.3
+to 432.1 ps (95.9 ps). The skew check (`scripts/clock_skew.tcl`) counts
+all twenty SRAM clock pins with the registers, and the bad-input case
+`sram_clock_late` shows it failing with the SRAM clocks about 60 ps late
+(run record *SRAM clock pins as leaves of the tree*, `runs/sram_clocks.rst`).
+
+Run 25 is the build that carries the mend: `make signoff THREADS=8
+ROUTE_THREADS=12` in a fresh clone, through placement at efb9c2f and on
+from the clock tree stage at 5eb7167 (the placement's inputs are the same
+at both commits). It was routed (35 router violations left) and stopped
+in the repair stage. On its routed database, with the extracted wires,
+the skew check passes: 70.5 ps at SS over all 9,993 leaves, the SRAM
+clock pins at 319.9 to 340.9 ps inside the registers' 305.3 to 375.8 ps,
+and 55.7 ps at FF. That figure was read on a copy whose two new nets were
+renamed: run 25 named them as their buffers, and the SPEF reader then
+lost the SRAM root's wires; commit f75e323 names them apart. The same
+commit mends the repair stage's slew split, which stopped on a bracketed
+instance name. Run 25 also showed two things still open: the split has
+no move for a net over the slew limit with one load (two hold buffers
+19 um from their flops in `u_store_in`), and setup at SS after the signal
+route was −39.5 ps on the `u_prefix_sum` to `u_line_cam.g_line[51]`
+paths, against +11.5 ps in run 24 at the same point. Run 26, the same
+command at f75e323 from the clock tree stage, was started and stopped
+with the session. No database with the mend has been signed off.
+
 ## Targets
 
 Every figure below is from run 24: its sign-off run inside `make signoff`
@@ -79,7 +123,7 @@ checks of that sign-off run.
 | Power | full-load power of the workload window | 88.79 mW, of which SRAMs 69.77 mW, clock 4.05 mW, leakage 1.40 mW |
 | Idle power | at most 15% of full load | 13.6% (2.229 of 16.380 mW of standard cells, extracted wires; own check) |
 | IR drop | within 2.5% per rail | 2.47% on VSS (17.3 mV), 2.06% on VDD (14.4 mV) |
-| Register skew | within 80 ps | 70.9 ps at SS over 9,973 registers, 51.3 ps at FF (own check, extracted wires) |
+| Skew within 80 ps | spread of the clock's arrival over every leaf of the tree, registers and SRAM clock pins | **missed: 98.0 ps at SS** (registers 305.1 to 376.0 ps, SRAM clock pins 374.0 to 403.1 ps), 79.8 ps at TT, 69.6 ps at FF; from run 24's clock latency figures (`make clock-latency`, no derates, views' SPEF; integration notes, section 5.2), whose SRAM rows count the ten read clock pins, on the same nets as the write clock pins |
 | Product rules | padding, trunks on M5 to M7, every fourth M6/M7 track free | 0 of 365 trunk nets leave M5 to M7 (patches counted), 0 of 23,966 cells without a free site, 0 of 61,813 M6 and 0 of 39,276 M7 shapes on a reserved track (rules report in `views/`) |
 | Routing | clean | passed, 6 of 6 items, 0 violations, 0 of 78,315 nets open |
 | DRC | clean on the deck's windows | passed, 3 of 3 items, 0 judged markers; the deck on 59 of 294 windows |
@@ -102,18 +146,31 @@ Closed:
   floorplan, power grid, placement, clock tree, routing (clock trunks
   first), repair, keep-out and mend stages, ECO, fill and GDS, one
   OpenROAD or Yosys script a stage;
-- release 1.1: `SIGNOFF PASS` in both modes with the three product rules
-  and every own check passing on the database of one `make signoff` from
-  an empty build folder (run 24), and the release check with `lock` and
-  `rebuilt` applied;
+- release 1.1's sign-off: `SIGNOFF PASS` in both modes with the three
+  product rules on the database of one `make signoff` from an empty build
+  folder (run 24), and the release check with `lock` and `rebuilt`
+  applied;
 - the hand-off views: seven committed in `views/` and compared with every
   full build, the abstract routed to at a top level (`make top-route`),
   the worst paths on record (`make paths`), the integration notes written
   from run 24 (`doc/integration.rst`);
 - the project's own checks (`scripts/run_checks.sh`), each seen to fail on
-  a bad input (`tests/cases/`, `runs/checks.rst`).
+  a bad input (`tests/cases/`, `runs/checks.rst`); the skew check over all
+  leaves of the tree with its case `sram_clock_late`, seen failing on a
+  routed database of run 25 with the SRAM clocks made late (98.3 ps) and
+  passing it as built (70.5 ps; section *Clock tree*).
 
 Open:
+
+- **"Skew within 80 ps" is missed by release 1.1** (98.0 ps at SS over all
+  leaves). The clock tree stage is mended, and run 25, the build that
+  carries the mend, has not reached sign-off; until it passes sign-off and
+  every own check on one database, with its views committed, the block is
+  not signed off against the requirements. The integration notes still
+  describe release 1.1. Before the next build gets past the repair
+  stage, the slew split needs a move for a net over the limit with one
+  load, and the setup loss on the `u_line_cam.g_line[51]` paths in run 25
+  needs its cause read from the path.
 
 - runs do not repeat bit for bit: `optimize_mirroring` in the placement
   session turns a few cells differently from run to run (17,431 to 17,433
