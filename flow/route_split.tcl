@@ -85,47 +85,62 @@ proc split_net {net index} {
   if {$driver eq "NULL"} {
     error "net [$net getName] over the slew limit has no cell driving it"
   }
-  if {[llength $loads] < 2} {
-    error "net [$net getName] over the slew limit has [llength $loads] load, which a split cannot serve"
+  if {[llength $loads] == 0} {
+    error "net [$net getName] over the slew limit has no load"
   }
-  set points {}
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    lassign [box_centre [$iterm getBBox]] x y
-    lappend points [list $iterm $x $y]
-    lappend xs $x
-    lappend ys $y
-  }
-  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis   [expr {$spread_x >= $spread_y ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $points]
-  set half   [expr {[llength $sorted] / 2}]
-  set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-  lassign [box_centre [$driver getBBox]] dx dy
-  set best -1
-  foreach points $halves {
-    set cx [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
-    set cy [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / double([llength $points]))}]
-    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
-    if {$distance > $best} {
-      set best   $distance
-      set far    $points
-      set centre [list $cx $cy]
+  if {[llength $loads] == 1} {
+    # One load has no far half: a buffer beside the driver takes the wire,
+    # so that a drive of the split's size charges it.
+    set load   [lindex $loads 0]
+    set far    [list [list $load {*}[box_centre [$load getBBox]]]]
+    set centre [box_centre [$driver getBBox]]
+  } else {
+    set points {}
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [box_centre [$iterm getBBox]] x y
+      lappend points [list $iterm $x $y]
+      lappend xs $x
+      lappend ys $y
+    }
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis   [expr {$spread_x >= $spread_y ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half   [expr {[llength $sorted] / 2}]
+    set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    lassign [box_centre [$driver getBBox]] dx dy
+    set best -1
+    foreach points $halves {
+      set cx [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+      set cy [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / double([llength $points]))}]
+      set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if {$distance > $best} {
+        set best   $distance
+        set far    $points
+        set centre [list $cx $cy]
+      }
     }
   }
   set master [[$driver getInst] getMaster]
   if {![string match BUF* [$master getName]]} {
     set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
   }
-  set names [lmap point $far {
-    set iterm [lindex $point 0]
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-  }]
-  set pins [get_pins $names]
-  if {[llength $pins] != [llength $names]} {
-    error "net [$net getName]: [llength $names] far loads give [llength $pins] timing pins"
+  # The timer's pins are found from the net, since names with brackets
+  # are escaped in the database and not in the timer.
+  set far_set [dict create]
+  foreach point $far {
+    dict set far_set [lindex $point 0] 1
+  }
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets [string map {[ \\[ ] \\]} [string map {\\ {}} [$net getName]]]]] {
+    if {[dict exists $far_set [sta::sta_to_db_pin $pin]]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] != [llength $far]} {
+    error "net [$net getName]: [llength $far] far loads give [llength $pins] timing pins"
   }
   set dbu [$::block getDbUnitsPerMicron]
   insert_buffer -buffer_cell [$master getName] -load_pins $pins \

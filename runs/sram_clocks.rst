@@ -210,7 +210,14 @@ driver is the hold buffer ``hold13669`` (HB4xp67) at (5.0, 72.8), and its
 load the flop ``u_store_in.s0_data[89]`` at (4.3, 91.7), about 19 um away,
 with 397.6 ps of slew at SS; ``hold13626`` drives
 ``u_store_in.s0_data[45]`` the same way (380.3 ps). Run 24 met no such
-net. The repair stage has no move for a net with one load; that is open.
+net. The split now puts a buffer beside the driver of a net with one
+load, so that the buffer drives the wire, and finds the timer's pins from
+the net rather than by name. Run alone on run 25's routed database in a
+folder of its own, the split stage then ended: 4 nets split (``net13667``
+and ``net13624`` with one load each, by a BUFx6f at 10.3 and 9.0 um from
+the west edge; ``net6809`` with 55 of 110 loads; ``net8579`` with 16 of 32),
+74 s. Whether those nets then meet the slew limit was not measured: the
+repair rounds, the keep-out stage and the ECO stage did not run on it.
 
 7. Run 26
 =========
@@ -218,4 +225,4 @@ net. The repair stage has no move for a net with one load; that is open.
 Run 26 is the same command in the same clone at f75e323, started at
 03:21 UTC on 2026-12-24 from the clock tree stage (the placement is run
 25's). It was stopped when the session ended; its record continues in
-the next one, together with the repair stage's move for single-load nets.
+the next one. Its repair stage takes the split of this section.

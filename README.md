@@ -90,11 +90,12 @@ and 55.7 ps at FF. That figure was read on a copy whose two new nets were
 renamed: run 25 named them as their buffers, and the SPEF reader then
 lost the SRAM root's wires; commit f75e323 names them apart. The same
 commit mends the repair stage's slew split, which stopped on a bracketed
-instance name. Run 25 also showed two things still open: the split has
-no move for a net over the slew limit with one load (two hold buffers
-19 um from their flops in `u_store_in`), and setup at SS after the signal
-route was −39.5 ps on the `u_prefix_sum` to `u_line_cam.g_line[51]`
-paths, against +11.5 ps in run 24 at the same point. Run 26, the same
+instance name, and gives a net over the slew limit with one load (two
+hold buffers 19 um from their flops in `u_store_in`) a buffer beside its
+driver; run alone on run 25's routed database, the split then ended with
+4 nets split. Setup at SS after run 25's signal route was −39.5 ps on the
+`u_prefix_sum` to `u_line_cam.g_line[51]` paths, against +11.5 ps in run
+24 at the same point, cause not yet read. Run 26, the same
 command at f75e323 from the clock tree stage, was started and stopped
 with the session. No database with the mend has been signed off.
 
@@ -167,10 +168,10 @@ Open:
   carries the mend, has not reached sign-off; until it passes sign-off and
   every own check on one database, with its views committed, the block is
   not signed off against the requirements. The integration notes still
-  describe release 1.1. Before the next build gets past the repair
-  stage, the slew split needs a move for a net over the limit with one
-  load, and the setup loss on the `u_line_cam.g_line[51]` paths in run 25
-  needs its cause read from the path.
+  describe release 1.1. The setup loss on the `u_line_cam.g_line[51]`
+  paths in run 25 (−39.5 ps after the signal route) needs its cause read
+  from the path; the slew split's new move has not been followed by a
+  repair round or the ECO stage.
 
 - runs do not repeat bit for bit: `optimize_mirroring` in the placement
   session turns a few cells differently from run to run (17,431 to 17,433
