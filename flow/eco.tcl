@@ -89,12 +89,19 @@ proc swap_back {inst} {
 }
 
 # Instances of the data path of each setup path with less than the margin
-# at any corner. Clock gates and macros are left alone.
+# at any corner. Clock gates and macros are left alone, and so is the clock
+# network: a path's pins include its launch clock's buffers, and a clock
+# buffer swapped to SLVT moves every leaf below it earlier, which changes
+# the tree's skew and shortens hold paths whose own cells were never
+# swapped.
 proc setup_path_insts {} {
   set insts [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 \
                       -endpoint_path_count 1 -slack_max $::setup_margin] {
     foreach pin [[$path_end path] pins] {
+      if {[sta::is_clock $pin]} {
+        continue
+      }
       set db_pin [sta::sta_to_db_pin $pin]
       if {$db_pin eq "NULL"} {
         continue
