@@ -34,7 +34,8 @@ Run  Commit   Stage   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  
 23   9d58443  route   +11.5     0         +4.7       0         8    —           Release 1.1
 24   f1a317e  final   +7.6      0         +9.4       0         0    —           Release 1.1
 25   5eb7167  route   −39.5     −2,097    +9.4       0         35   —           SRAM clock pins as leaves
-26   f75e323  cts     —         —         —          —         —    —           SRAM clock pins as leaves
+26   67e54cb  route   −39.5     −2,097    +7.7       0         35   —           SRAM clock pins as leaves
+27   09c59c9  final   +16.5     0         +10.5      0         5    —           SRAM clock pins as leaves
 ===  =======  ======  ========  ========  =========  ========  ===  ==========  ============================
 
 Area is the cell area with the macros (2,341 um2) and, after placement, the
@@ -86,4 +87,12 @@ carried on at 5eb7167 with the mended clock tree stage; it was routed and
 stopped in the repair stage. Its row gives the timing of its routed
 database read with the two SRAM clock nets renamed (see its record), and
 its DRC column the router's violations left. Run 26 is the same command
-at f75e323 from the clock tree stage; it was stopped with the session.
+in the same clone, its clock tree stage at f75e323 and global route on
+at 67e54cb (router at 8 threads); its row gives the route stage's flow
+figures, equal to run 25's, and its repair stage was killed for memory
+and started again. Run 27 takes run 25's routed database, with the two
+SRAM clock nets renamed, through repair, keep-out, mend, ECO (09c59c9)
+and finish to sign-off, in a folder of its own; it is not a clean
+checkout. Its row gives the sign-off's slacks, and its DRC column the
+sign-off routing check's violations (5, at one trunk pair); the sign-off
+also fails clock slew at TT (65.0 ps).

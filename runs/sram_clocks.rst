@@ -196,9 +196,8 @@ setup at SS is −39.5 ps (TNS −2,096.7 ps) and hold at FF +9.4 ps. The
 worst path is the one that limits run 24, from ``u_prefix_sum.s2_line_a``
 to the line register of ``u_line_cam.g_line[51]`` (run 24's route stage
 read +11.5 ps on that family); the 30 worst endpoints are all in
-``g_line[51].line``. No SRAM path is among them. The cause of the 51 ps
-is not yet read from the path; the repair, keep-out, mend and ECO stages
-did not run on this database.
+``g_line[51].line``. No SRAM path is among them. The path is read in section 8; the repair,
+keep-out, mend and ECO stages did not run on this database.
 
 **Slew split and bracketed names.** The repair stage's slew split looked
 up the timer's instance names in the database without the database's
@@ -222,7 +221,175 @@ repair rounds, the keep-out stage and the ECO stage did not run on it.
 7. Run 26
 =========
 
-Run 26 is the same command in the same clone at f75e323, started at
-03:21 UTC on 2026-12-24 from the clock tree stage (the placement is run
-25's). It was stopped when the session ended; its record continues in
-the next one. Its repair stage takes the split of this section.
+Run 26 is the same command in the same clone: the clock tree stage at
+f75e323 (03:21 to 03:40 UTC on 2026-12-24), stopped with the session, then
+``make signoff THREADS=8 ROUTE_THREADS=8`` after ``git pull`` at 67e54cb,
+which started at global route (the clock tree stage's inputs have the same
+content at both commits). The figures are from the stage reports and logs.
+
+==================  ==========  ===================================================
+Stage               Wall time   Result
+==================  ==========  ===================================================
+clock tree          19 min      at f75e323 (SRAM clock nets named apart)
+global route        34 min      setup −46.2 ps at SS before repair, +1.3 ps after
+                                it; hold +34.1 ps at SS, +18.4 ps at FF
+trunk steps         9 min       367 trunk nets, batches of 81, 22 and 5, then 7
+signal route        195 min     at 8 threads: 31,219 violations after the first
+                                iteration, 35 after the last; extracted: setup
+                                −39.5 ps at SS (TNS −2,096.7 ps), hold +7.7 ps at
+                                FF, 76,759 standard cells
+repair              stopped     the slew split split the same 4 nets as section 6;
+                                round 1 was killed by the kernel's out-of-memory
+                                killer at 08:10, while run 27's two sign-off runs
+                                and its views shared the machine; make was started
+                                again at 08:33 from the split
+==================  ==========  ===================================================
+
+Every figure of the route stage equals run 25's, at 8 router threads
+against 12, and the two runs differ only in the two net names: the router
+gave the same result at both thread counts here. Run 26 stops with this
+session; its record continues in the next one.
+
+8. Run 27: run 25's routed database, renamed, through to sign-off
+=================================================================
+
+Run 27 takes run 25's routed database through the later stages, so that
+the repair, keep-out, mend and ECO stages and sign-off meet the mended
+tree before run 26 reaches them. It is not a build from a clean
+checkout. Its folder is a copy of run 25's build folder (placement at
+efb9c2f, clock tree to signal route at 5eb7167) in which the routed
+database is replaced by the copy whose two SRAM clock nets are renamed
+(``scripts/diagnosis/rename_sram_clock_nets.tcl``), the route guides name
+those two nets alike (their two net lines edited), and the SPEF is
+extracted again from the renamed database. In a clone at 67e54cb, the
+command was ``make -o build/bantry_vsu/6_route.odb signoff THREADS=4
+ROUTE_THREADS=6``, from 04:10 UTC.
+
+==================  ==========  ===================================================
+Stage               Wall time   Result
+==================  ==========  ===================================================
+repair              40 min      slew split: 4 nets split (section 6); round 1
+                                routed 104 violations to 0, 0 of 367 FIXED trunks
+                                changed; rounds 2 and 3 had nothing to do
+keep-out            160 min     round 1 stopped on a pin without access point
+                                (``u_line_cam.g_line[61].line[31]``/SI); round 2,
+                                1,795 nets: 22,414 violations after the first
+                                iteration, 4 after the last (96 min); rounds 3
+                                and 4 left the same 4, between ``_057700_`` and
+                                the trunk ``delaynet_1_clk`` on M2; check round
+                                with the trunks FIXED: 0 violations, 0 of 367
+                                trunks changed
+mend                17 min      9 trunk nets routed again, new wires kept on 8;
+                                ``u_line_cam.clk_line[27]`` got its old wire back
+                                (its new wire shorted ``net9765`` on M4), so its
+                                pair with ``clknet_leaf_10_clk_cam`` stays 12.0 nm
+                                apart end to end on M4 at (66.1, 58.3); 1 pair left
+ECO                 4 min       first version: 1,213 swaps, 35 of them clock
+                                buffers; setup +7.0 ps at SS, hold −6.5 ps at SS,
+                                +0.9 ps at FF
+finish              1 min       fill, GDS
+==================  ==========  ===================================================
+
+**First sign-off** (``signoff run``, inside ``make signoff``, 07:52):
+``slack`` failed on hold in both modes, −6.5 ps at SS and −4.8 ps at TT,
+from ``u_drain.close_all`` to ``u_line_cam.s4_entry_b[1]``/SI. The launch
+clock ran through eleven delay buffers, the register tree's root buffers
+and ``clkbuf_4_15__f_clk_regs``, all swapped to SLVT by the ECO stage: the
+stage took every pin of a setup path, and a path's pins include its
+launch clock's buffers, so the ECO stage changed the tree after the tree
+was built. Its hold step, which swaps back the cells of hold paths short
+of zero, undid 10 swaps and left this path's launch register and buffer
+in SLVT; why it passed them over was not read. Commit 09c59c9 leaves the
+clock network out of the setup swaps. ``drc`` failed on ``M4.S.2`` (2 markers at (66.17, 58.33)),
+the pair that the mend left.
+
+The ``make views`` inside ``make signoff`` is a second make, which does
+not inherit ``-o``; it began to build global route again and was
+stopped. The views and the own checks were then run directly
+(``flow/views.tcl``, then ``scripts/run_checks.sh``).
+
+**After 09c59c9**: the ECO stage, its apply step and the finish stage
+were run again at 09c59c9 on the same mend database: 1,157 swaps, none on
+the clock network, 0 undone for hold; setup +16.5 ps at SS, hold +21.8 ps
+at SS and +10.5 ps at FF; 2,042 SLVT cells (2.7%).
+
+The −39.5 ps of the signal route (section 6), read from the worst path on
+run 25's renamed copy: its launch register ``u_prefix_sum.s2_line_a[11]``
+is clocked at 374.5 ps at SS on the pipe tree (behind four delay buffers
+and ``u_gate_pipe``), its capture register in ``g_line[51]`` at 291.6 ps
+on the CAM line tree, 82.9 ps of skew against the path, and its data take
+1,030.1 ps through 18 cells, among them buffers driving 27 loads over
+98.5 um (``net6829``) and 66 loads (``net6823``, 140.6 ps). The ECO stage's
+swaps on data cells alone bring it to the +16.5 ps above.
+
+The skew check on that final database, the SPEF extracted from it for each
+corner:
+
+======  =====================  =====================  ==========  ======
+Corner  Registers              SRAM clock pins        All leaves  Check
+======  =====================  =====================  ==========  ======
+SS      307.1 to 378.4 ps      321.4 to 342.9 ps      71.3 ps     PASS
+FF      179.7 to 235.3 ps      189.8 to 211.7 ps      55.6 ps     PASS
+======  =====================  =====================  ==========  ======
+
+The SRAM clock pins' mean lies 3.5 ps after the registers' mean at SS
+(336.4 against 332.9 ps) and 8.3 ps after it at FF.
+
+**Second sign-off** (``signoff run signoff/bantry_vsu.toml --record --out
+build/signoff/run27``, 08:16 to 08:45, on that final database): ``SIGNOFF
+FAIL bantry_vsu (not signed off): 24 passed; failed: routing, drc, clocks,
+rebuilt``. Excerpt:
+
+.. code-block:: text
+
+   FAIL  rebuilt      0 of 2 items passed
+           fail views/bantry_vsu.lef: differs from build/bantry_vsu/views/bantry_vsu.lef
+           error run: rebuilt.built: there is no file build/bantry_vsu/views/bantry_vsu_func_*.lib
+   PASS  slack        36 of 36 items passed
+   FAIL  drc          3 of 4 items passed
+           fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (66.17, 58.33) ...
+   FAIL  routing      5 of 8 items passed
+           fail rules/Lef58EolKeepOut/M4: 3 ...: clknet_leaf_10_clk_cam and u_line_cam.clk_line[27] at 66.175 58.320 um ...
+           fail rules/Lef58SpacingEndOfLine/M4: 1 ...
+           fail rules/Metal_Spacing/M4: 1 ...
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 65.037 ps (at most 60), u_line_align.s4_image[67]$_DFF_P_/CLK; 2 of 10108 pins over
+           fail slew/shift/TT: 65.037 ps (at most 60), u_line_align.s4_image[67]$_DFF_P_/CLK; 2 of 10108 pins over
+   figures: ... setup_slack_ns=0.016543 hold_slack_ns=0.010489 ... power_mw=88.854
+
+Every other check passed, ``slack`` among them (setup +16.5 ps, hold
++10.5 ps). The three misses:
+
+- ``routing`` and ``drc``: the trunk pair that the mend stage left
+  (``clknet_leaf_10_clk_cam`` and ``u_line_cam.clk_line[27]``, 12 nm end
+  to end on M4 at (66.18, 58.33)). The mend routes again only the net of
+  a pair with fewer pins, and gives it back its old wire when the new one
+  is not clean; the other net of the pair is never tried.
+- ``clocks``: clock slew 65.0 ps at TT against 60 ps at two pins of the
+  leaf net ``clknet_leaf_103_clk_pipe``, which carries 6 pins over a box
+  of 24.3 by 35.1 um from ``clkbuf_leaf_103_clk_pipe`` at (87.2, 41.0) on
+  120.4 um of wire; the far sink is ``u_line_align.s4_image[67]`` at
+  (101.1, 38.3). The flow's own stage reports give clock slew at SS only
+  (70.5 ps after the ECO stage); the TT limit is not judged by the flow.
+- ``rebuilt``: the sign-off started while the views were still being
+  written, and the views of a new tree differ from release 1.1's
+  committed ones; this item awaits the committed views of the release run.
+
+The project's own checks (``scripts/run_checks.sh`` on the same final
+database and its views, after the views) all passed, the first line of
+each:
+
+.. code-block:: text
+
+   PASS outline         47 s  outline: die 133.380 x 200.070 um, 1.500:1 (core 1.500:1), long side north-south
+   PASS vt_share         6 s  slvt_share: 2.6% (2042 SLVT of 77151 cells), limit 35%, aim about 15%
+   PASS clock_skew     206 s  skew_clk_ss: 71.3 ps over 9993 leaves (9973 registers, 20 SRAM clock pins), ...
+   PASS rules           78 s  clock_layers: 0 of 367 trunk nets leave M5-M7, ...
+   PASS views          121 s  files: 11 views present in build/bantry_vsu/views
+   PASS scan_shift     609 s  balance: chains of 1263 to 1264 flops, 0.08% apart, limit 2%
+   PASS reset_x         24 s  6_final:st_ready: 0 of 48 cycles after reset unknown
+   PASS power         1501 s  idle_ratio: 14.2% idle against full load (2.346 of 16.522 mW), limit 15%
+
+The bad-input cases (``make bad-inputs``) were not run on this database.
+Run 27 is not a release candidate: it is not built from a clean checkout,
+and it misses sign-off on the three items above.

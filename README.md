@@ -28,9 +28,8 @@ clock arrives within 98.0 ps at SS. The block is therefore not signed off
 against the requirements. The project's skew check of that run left out
 the SRAM clock pins and passed it at 70.9 ps over the registers alone; it
 now counts every leaf. The clock tree stage is mended (section *Clock
-tree*), and the build that carries the mend, run 25, has not reached
-sign-off. Every figure in this README is from run 24 unless another run is
-named.
+tree*); no build with the mend has passed sign-off. Every figure in this
+README is from run 24 unless another run is named.
 
 The release was built with
 
@@ -79,25 +78,26 @@ all twenty SRAM clock pins with the registers, and the bad-input case
 `sram_clock_late` shows it failing with the SRAM clocks about 60 ps late
 (run record *SRAM clock pins as leaves of the tree*, `runs/sram_clocks.rst`).
 
-Run 25 is the build that carries the mend: `make signoff THREADS=8
-ROUTE_THREADS=12` in a fresh clone, through placement at efb9c2f and on
-from the clock tree stage at 5eb7167 (the placement's inputs are the same
-at both commits). It was routed (35 router violations left) and stopped
-in the repair stage. On its routed database, with the extracted wires,
-the skew check passes: 70.5 ps at SS over all 9,993 leaves, the SRAM
-clock pins at 319.9 to 340.9 ps inside the registers' 305.3 to 375.8 ps,
-and 55.7 ps at FF. That figure was read on a copy whose two new nets were
-renamed: run 25 named them as their buffers, and the SPEF reader then
-lost the SRAM root's wires; commit f75e323 names them apart. The same
-commit mends the repair stage's slew split, which stopped on a bracketed
-instance name, and gives a net over the slew limit with one load (two
-hold buffers 19 um from their flops in `u_store_in`) a buffer beside its
-driver; run alone on run 25's routed database, the split then ended with
-4 nets split. Setup at SS after run 25's signal route was −39.5 ps on the
-`u_prefix_sum` to `u_line_cam.g_line[51]` paths, against +11.5 ps in run
-24 at the same point, cause not yet read. Run 26, the same
-command at f75e323 from the clock tree stage, was started and stopped
-with the session. No database with the mend has been signed off.
+The mend's routed result, run 27, is run 25's routed database (placement
+at efb9c2f, clock tree to signal route at 5eb7167) with the two new SRAM
+clock nets renamed as commit f75e323 names them, taken through the repair,
+keep-out, mend, ECO and finish stages at 09c59c9; it is not a build from
+a clean checkout. On its final database the skew check passes over all
+9,993 leaves: 71.3 ps at SS, the SRAM clock pins at 321.4 to 342.9 ps
+inside the registers' 307.1 to 378.4 ps, and 55.6 ps at FF. Its sign-off
+gave `SIGNOFF FAIL` with setup +16.5 ps and hold +10.5 ps passing and
+three misses: one pair of clock trunk nets 12 nm apart on M4
+(`clknet_leaf_10_clk_cam` and `u_line_cam.clk_line[27]`; `routing` and
+`drc`), which the mend stage left because it routes again only the net of
+a pair with fewer pins; clock slew 65.0 ps at TT against 60 ps on the leaf
+net `clknet_leaf_103_clk_pipe` (`clocks`); and `rebuilt`, since the views
+of a new tree differ from release 1.1's. Every own check passed on that
+database. Commit 09c59c9 keeps the ECO stage's setup swaps off the clock
+network: its first version swapped 35 clock buffers of the mended tree to
+SLVT and so missed hold at SS by 6.5 ps. Run 26, a make of the same stages
+from run 25's placement in its clone, repeated run 25's routed figures
+exactly and is in its repair stage (run record *SRAM clock pins as leaves
+of the tree*, `runs/sram_clocks.rst`, sections 7 and 8).
 
 ## Targets
 
@@ -164,14 +164,21 @@ Closed:
 Open:
 
 - **"Skew within 80 ps" is missed by release 1.1** (98.0 ps at SS over all
-  leaves). The clock tree stage is mended, and run 25, the build that
-  carries the mend, has not reached sign-off; until it passes sign-off and
+  leaves). The mended tree meets it on run 27's final database (71.3 ps at
+  SS, 55.6 ps at FF), but no database with the mend has passed sign-off:
+  run 27 misses `routing` and `drc` at one clock trunk pair that the mend
+  stage leaves, `clocks` on clock slew at TT (65.0 ps on one leaf net),
+  and `rebuilt`. Until a build from a clean checkout passes sign-off and
   every own check on one database, with its views committed, the block is
-  not signed off against the requirements. The integration notes still
-  describe release 1.1. The setup loss on the `u_line_cam.g_line[51]`
-  paths in run 25 (−39.5 ps after the signal route) needs its cause read
-  from the path; the slew split's new move has not been followed by a
-  repair round or the ECO stage.
+  not signed off against the requirements, and the integration notes
+  still describe release 1.1. The bad-input cases were not run on run 27.
+- the mend stage routes again only the net of a close trunk pair with
+  fewer pins, and keeps the old wire when the new one is not clean, so a
+  pair can stay in violation (run 27); the flow's stage reports give clock
+  slew at SS only, so the 60 ps limit at TT is judged only by sign-off.
+- the ECO stage's hold step swaps back cells of hold paths short of zero;
+  on run 27's first ECO it left a failing path's launch register and
+  buffer in SLVT, and why was not read.
 
 - runs do not repeat bit for bit: `optimize_mirroring` in the placement
   session turns a few cells differently from run to run (17,431 to 17,433
