@@ -89,8 +89,8 @@ database read with the two SRAM clock nets renamed (see its record), and
 its DRC column the router's violations left. Run 26 is the same command
 in the same clone, its clock tree stage at f75e323 and global route on
 at 67e54cb (router at 8 threads); its row gives the route stage's flow
-figures, equal to run 25's, and its repair stage was killed for memory
-and started again. Run 27 takes run 25's routed database, with the two
+figures, equal to run 25's, and its repair stage, killed for memory
+once, ended clean; it was stopped in the keep-out stage. Run 27 takes run 25's routed database, with the two
 SRAM clock nets renamed, through repair, keep-out, mend, ECO (09c59c9)
 and finish to sign-off, in a folder of its own; it is not a clean
 checkout. Its row gives the sign-off's slacks, and its DRC column the

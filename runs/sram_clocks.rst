@@ -242,13 +242,17 @@ repair              stopped     the slew split split the same 4 nets as section 
                                 round 1 was killed by the kernel's out-of-memory
                                 killer at 08:10, while run 27's two sign-off runs
                                 and its views shared the machine; make was started
-                                again at 08:33 from the split
+                                again at 08:33 from the split and the stage ended
+                                at 09:07: round 1 routed to 0 violations, 0 of 367
+                                FIXED trunks changed, rounds 2 and 3 had nothing
+                                to do
+keep-out            stopped     started at 09:08, stopped with the session
 ==================  ==========  ===================================================
 
 Every figure of the route stage equals run 25's, at 8 router threads
 against 12, and the two runs differ only in the two net names: the router
-gave the same result at both thread counts here. Run 26 stops with this
-session; its record continues in the next one.
+gave the same result at both thread counts here. Its repaired database
+is saved in its build folder; its record continues in the next session.
 
 8. Run 27: run 25's routed database, renamed, through to sign-off
 =================================================================

@@ -96,7 +96,8 @@ database. Commit 09c59c9 keeps the ECO stage's setup swaps off the clock
 network: its first version swapped 35 clock buffers of the mended tree to
 SLVT and so missed hold at SS by 6.5 ps. Run 26, a make of the same stages
 from run 25's placement in its clone, repeated run 25's routed figures
-exactly and is in its repair stage (run record *SRAM clock pins as leaves
+exactly, passed its repair stage and was stopped in its keep-out stage
+(run record *SRAM clock pins as leaves
 of the tree*, `runs/sram_clocks.rst`, sections 7 and 8).
 
 ## Targets
