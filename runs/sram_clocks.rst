@@ -397,3 +397,61 @@ each:
 The bad-input cases (``make bad-inputs``) were not run on this database.
 Run 27 is not a release candidate: it is not built from a clean checkout,
 and it misses sign-off on the three items above.
+
+9. Run 27's two layout misses read on its databases
+===================================================
+
+Probes on run 27's databases in scratch folders, no new run; the probe
+scripts are in ``runs/probes/``.
+
+**Trunk pair left by the mend stage.** The mend stage's trunk session
+was given a second pass (``runs/probes/mend_second_pass.patch``): a pair
+still within spacing plus margin whose routed net got its old wire back
+has its other net routed again, with every other net held as in the
+first pass. On a copy of run 27's keep-out database the first pass
+repeated run 27's (9 trunk nets, ``u_line_cam.clk_line[27]`` given back)
+and the second pass chose ``clknet_leaf_10_clk_cam``. The router refused
+that net in all three tries: with its guides from the global route's
+guide file, with the guides that the route stage's trunk step wrote for
+it (``6_route_trunk_guides.tcl``; the net is one of the trunks that step
+routed again in a batch of its own), and with those guides given M1 boxes
+over each pin. Each time it found no guide over the clock pins of two
+clock gates (``u_line_cam.g_line[18]`` and ``g_line[23]``, DRT-0215) and
+stopped (DRT-0218, guide not connected). The change is not applied to
+the flow; why the guides do not reach those two pins with every signal
+net held was not found.
+
+**Clock slew at TT on clknet_leaf_103_clk_pipe.** The net's wire on run
+27's final database is 123 um long (M5 51.6, M3 35.4, M4 15.7, M6 10.6,
+M2 9.6 um) for a driver and five loads within 24 by 35 um. Two of the
+loads, ``u_line_align.s4_image[67]`` and ``s4_image[105]`` at x = 101.2
+um, lie east of the SRAM column, 14 um from the driver at (87.5, 41.1)
+across ``g_data_bank[1]`` (x 90.5 to 98.8 um, y 31.3 to 59.3 um). The
+global route's guide for the net does not cross that macro: it runs west
+and south to y = 8 um, crosses ``g_data_bank[0]`` on M6 there and climbs
+30 um on M5 to the two loads; the detailed route follows it. The
+SRAMs block M1 to M4 only.
+
+Timed in one corner at a time on the flow's extraction
+(``runs/probes/clock_leaf_slew.tcl``, mode ``func``, no derates), the
+two far pins see 65.0 ps at TT, as sign-off measured, and their clock
+arrives at 298.8 ps at TT and 392.8 ps at SS, the latest register clock
+pin of the probe at TT. The dummy load on the net (``clkload86``,
+``CKINVDCx11``, 7.1 fF, beside the driver) is not the cause: given the
+smallest inverter in the timer only, the far pins still see 63.2 ps.
+
+Routed again alone (``runs/probes/clock_leaf_reroute.tcl`` on run 27's
+mended database: a via stack at each pin, rows on M4 and M6 from the
+driver and columns on M5 and M7 to each load, every other net held), the
+router ended with 0 violations and 69.6 um of wire (M5 27.8, M6 13.8, M4
+13.4, M7 11.9, M3 1.9, M2 0.6 um), crossing the macro on M6. On that
+database's extraction the net's four register clock pins see 19.5 to 20.7
+ps at TT, and the two far pins' clock arrives at 280.0 ps at TT and 373.0
+ps at SS, 18.8 and 19.8 ps earlier. The skew check and sign-off were not
+run on the probe's database.
+
+The flow's stages report clock slew at SS only. What the next build
+needs: a clock slew scan at TT on the keep-out stage's extraction of the
+repaired database, and each leaf net over the limit less the stages'
+5% margin routed again in the keep-out stage's first round with guides
+of the probe's form.
