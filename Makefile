@@ -42,7 +42,7 @@ CTS_IN       := $(COMMON) flow/cts.tcl flow/rules.tcl $(FLOW_SDC)
 GROUTE_IN    := $(COMMON) flow/global_route.tcl flow/rules.tcl $(FLOW_SDC)
 ROUTE_IN     := $(COMMON) flow/route_trunks.tcl flow/route_batch.tcl flow/route_recheck.tcl flow/route.tcl flow/trunk_route.tcl flow/rules.tcl scripts/wire_shapes.tcl $(FLOW_SDC)
 REPAIR_IN    := $(COMMON) flow/route_split.tcl flow/route_repair.tcl flow/route_repair_access.sh flow/wire_type.tcl flow/trunk_route.tcl flow/rules.tcl $(FLOW_SDC)
-KEEPOUT_IN   := $(COMMON) flow/route_keepout.tcl flow/route_keepout_access.sh flow/trunk_route.tcl flow/wire_type.tcl flow/rules.tcl scripts/wire_shapes.tcl $(FLOW_SDC)
+KEEPOUT_IN   := $(COMMON) flow/route_keepout.tcl flow/clock_slew_scan.tcl flow/route_keepout_access.sh flow/trunk_route.tcl flow/wire_type.tcl flow/rules.tcl scripts/wire_shapes.tcl $(FLOW_SDC)
 MEND_IN      := $(COMMON) flow/route_mend.tcl flow/route_keepout.tcl flow/route_repair.tcl flow/trunk_route.tcl flow/wire_type.tcl flow/rules.tcl scripts/wire_shapes.tcl scripts/wire_patches.tcl $(FLOW_SDC)
 ECO_IN       := $(COMMON) flow/eco.tcl flow/eco_apply.tcl $(FLOW_SDC)
 FINISH_IN    := $(COMMON) flow/finish.tcl flow/stream_gds.py
@@ -121,14 +121,16 @@ $(BUILD)/6_repair.odb: $(BUILD)/6_route.odb $(BUILD)/repair.hash
 	done
 	touch $@
 
-# Parasitics of the repaired database for the slew split, then signal
-# nets next to the trunks' via stacks routed again outside a keep-out,
+# Parasitics of the repaired database for the slew split and the clock
+# slew scan at TT, then signal nets next to the trunks' via stacks and the
+# clock leaf nets over the scan's limit routed again outside a keep-out,
 # rounds for violations left or a round that stopped on a pin without
 # access point (four sessions in all), and a check round with the trunks
 # FIXED (a second try if it stops on a pin without access point)
 $(BUILD)/6_keepout.odb: $(BUILD)/6_repair.odb $(BUILD)/keepout.hash
-	rm -f $@ $(BUILD)/6_keepout_split.spef $(BUILD)/reports/6_route_keepout_access.txt $(BUILD)/reports/6_route_keepout_drc.rpt
+	rm -f $@ $(BUILD)/6_keepout_split.spef $(BUILD)/reports/6_route_keepout_access.txt $(BUILD)/reports/6_route_keepout_drc.rpt $(BUILD)/reports/6_keepout_clock_nets.txt
 	EXTRACT=1 $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/6_keepout_extract.log flow/route_keepout.tcl
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/6_keepout_clock_scan.log flow/clock_slew_scan.tcl
 	for round in 1 2 3 4; do \
 	  ROUND=$$round THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/logs/6_keepout_$$round.log flow/route_keepout.tcl || \
 	    bash flow/route_keepout_access.sh $$round || exit 1; \

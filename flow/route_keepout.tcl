@@ -48,6 +48,12 @@
 # parasitics by itself), with the repair stage's split, and routes both
 # halves with the selected nets.
 #
+# Clock slew: the first round also routes again each clock leaf net that
+# the clock slew scan (flow/clock_slew_scan.tcl, a session between the
+# extraction and this round) finds over 57 ps at TT, with guides that
+# cross the SRAMs on M6 and M7 (clock_leaf_guides); the check round gives
+# those nets the same guides.
+#
 # A last session (CHECK=1) then gives the trunks their wires marked FIXED,
 # as the repair stage does, and lets the router check the whole block
 # against them and mend what it finds. The keep-out rounds hold the trunks
@@ -83,6 +89,94 @@ source_proc flow/route_repair.tcl star_guides
 source_proc flow/route_split.tcl slew_violating_nets
 source_proc flow/route_split.tcl box_centre
 source_proc flow/route_split.tcl split_net
+
+# Clock leaf nets that the clock slew scan (flow/clock_slew_scan.tcl) found
+# over its limit at TT, one a line; a name not in the database or a trunk
+# stops the stage
+proc clock_leaf_nets {file trunks} {
+  if {![file exists $file]} {
+    error "the clock slew scan's list $file does not exist"
+  }
+  set channel [open $file]
+  set names [lsearch -all -inline -not [split [read $channel] \n] {}]
+  close $channel
+  set nets {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "clock leaf net $name of $file is not in the database"
+    }
+    if {$net in $trunks} {
+      error "clock leaf net $name of $file is a trunk net"
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Guides of a clock leaf net routed again over the macros: a via stack on
+# M1 to M6 in the global-route cell of each pin, and from the driver to
+# each load a row on M4 and M6 along the driver's row and a column on M5
+# and M7 up the load's column. The SRAMs block M1 to M4, so the row and
+# column on M6 and M7 cross them; the repair stage's star guides use M2 to
+# M5 and would not. In run 27 the global route's guide of
+# clknet_leaf_103_clk_pipe went round g_data_bank[1] (123 um, 65.0 ps at
+# TT); with these guides the net, routed again alone, took 69.6 um and
+# 19.5 to 20.7 ps (run record *SRAM clock pins as leaves of the tree*,
+# section 9).
+proc clock_leaf_guides {net} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set grid  [$block getGCellGrid]
+  set xs    [$grid getGridX]
+  set ys    [$grid getGridY]
+  set die   [$block getDieArea]
+  lappend xs [$die xMax]
+  lappend ys [$die yMax]
+  set cell {{coordinates value} {
+    expr {max(0, min([llength $coordinates] - 2, [lsearch -integer -sorted -bisect $coordinates $value]))}
+  }}
+  set span {{xs ys c0 r0 c1 r1} {
+    list [lindex $xs [expr {min($c0, $c1)}]] [lindex $ys [expr {min($r0, $r1)}]] \
+      [lindex $xs [expr {max($c0, $c1) + 1}]] [lindex $ys [expr {max($r0, $r1) + 1}]]
+  }}
+  set driver {}
+  set loads  {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set point [list [apply $cell $xs [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [apply $cell $ys [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {[$iterm isOutputSignal]} {
+      set driver $point
+    } else {
+      lappend loads $point
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    error "clock leaf net [$net getName] has no driver or no load for its guides"
+  }
+  lassign $driver dc dr
+  set guides {}
+  foreach point [concat [list $driver] $loads] {
+    lassign $point c r
+    set box [apply $span $xs $ys $c $r $c $r]
+    lappend guides [list M1 M2 $box 1] [list M2 M3 $box 0] [list M3 M4 $box 0] [list M4 M5 $box 0] [list M5 M6 $box 0] [list M6 M6 $box 0]
+    if {$point eq $driver} {
+      continue
+    }
+    set corner [apply $span $xs $ys $c $dr $c $dr]
+    lappend guides [list M4 M5 $corner 0] [list M5 M6 $corner 0] [list M6 M7 $corner 0]
+    set row    [apply $span $xs $ys $dc $dr $c $dr]
+    set column [apply $span $xs $ys $c $dr $c $r]
+    lappend guides [list M4 M4 $row 0] [list M6 M6 $row 0] [list M5 M5 $column 0] [list M7 M7 $column 0]
+  }
+  $net clearGuides
+  foreach guide [lsort -unique $guides] {
+    lassign $guide layer via_layer box connected
+    set made [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] [odb::new_Rect {*}$box] 0]
+    $made setIsConnectedToTerm $connected
+  }
+}
 
 # Extraction session: the repaired database's parasitics for the split
 if {[info exists ::env(EXTRACT)] && $::env(EXTRACT) eq "1"} {
@@ -163,6 +257,11 @@ if {$check} {
       star_guides $net
       incr starred
     }
+  }
+  # The clock leaf nets that the first round routed over the macros keep
+  # those guides
+  foreach net [clock_leaf_nets $reports/6_keepout_clock_nets.txt $trunks] {
+    clock_leaf_guides $net
   }
   set destroyed {}
   foreach pin $access_pins {
@@ -385,6 +484,18 @@ if {$first} {
     }
   }
   append selection ", $added_split more of [expr {[llength $split_names] / 2}] slew splits"
+  # Clock leaf nets over the clock slew scan's limit at TT, routed again
+  # over the macros
+  set leaves [clock_leaf_nets $reports/6_keepout_clock_nets.txt $trunks]
+  set added_leaves 0
+  foreach net $leaves {
+    clock_leaf_guides $net
+    if {$net ni $nets} {
+      lappend nets $net
+      incr added_leaves
+    }
+  }
+  append selection ", $added_leaves more of [llength $leaves] clock leaf nets over the clock slew scan at TT ([join [lmap net $leaves {$net getName}] {, }])"
 } else {
   set skipped {}
   foreach name $names {
