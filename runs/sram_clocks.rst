@@ -450,8 +450,14 @@ ps at TT, and the two far pins' clock arrives at 280.0 ps at TT and 373.0
 ps at SS, 18.8 and 19.8 ps earlier. The skew check and sign-off were not
 run on the probe's database.
 
-The flow's stages report clock slew at SS only. What the next build
-needs: a clock slew scan at TT on the keep-out stage's extraction of the
-repaired database, and each leaf net over the limit less the stages'
-5% margin routed again in the keep-out stage's first round with guides
-of the probe's form.
+The flow's stages reported clock slew at SS only. Commit cb38b29 adds a
+clock slew scan at TT to the keep-out stage (``flow/clock_slew_scan.tcl``,
+on the extraction of the repaired database, at 57 ps, the limit less the
+stages' 5%), and its first round routes each leaf net over the scan
+again with guides of the probe's form. On run 26's repaired database the
+scan found 64.6 ps at the two far pins of ``clknet_leaf_103_clk_pipe``
+and nothing else over 57 ps (next: 56.5 ps on
+``clknet_3_6__leaf__057727_``), and the first round, run in a scratch
+folder, selected that net with 1,794 signal nets and routed; it was
+stopped with the session before its end, so the stage's result on that
+net is not measured.

@@ -179,13 +179,13 @@ Open:
   other net of such a pair was tried on run 27's keep-out database; the
   router refused that net's guides (DRT-0218) and the change is not in
   the flow (`runs/probes/mend_second_pass.patch`).
-- the flow's stage reports give clock slew at SS only, so the 60 ps limit
-  at TT is judged only by sign-off. Run 27's miss there comes from the
-  global route: one leaf net's guide goes round an SRAM instead of over
-  it (123 um of wire). Routed again alone over the macro on M5 to M7 in a
-  probe, the net's clock pins see 19.5 to 20.7 ps at TT; the keep-out
-  stage does not yet do this (run record *SRAM clock pins as leaves of
-  the tree*, section 9).
+- clock slew at TT: run 27's miss (65.0 ps against 60 ps) comes from the
+  global route, whose guide takes one leaf net round an SRAM instead of
+  over it (123 um of wire). Routed again alone over the macro on M5 to M7
+  in a probe, the net's clock pins see 19.5 to 20.7 ps at TT. The
+  keep-out stage now scans clock slew at TT and routes such nets again
+  over the macros (cb38b29); no build has run that stage to its end yet
+  (run record *SRAM clock pins as leaves of the tree*, section 9).
 - the ECO stage's hold step swaps back cells of hold paths short of zero;
   on run 27's first ECO it left a failing path's launch register and
   buffer in SLVT, and why was not read.
