@@ -114,67 +114,34 @@ proc clock_leaf_nets {file trunks} {
   return $nets
 }
 
-# Guides of a clock leaf net routed again over the macros: a via stack on
-# M1 to M6 in the global-route cell of each pin, and from the driver to
-# each load a row on M4 and M6 along the driver's row and a column on M5
-# and M7 up the load's column. The SRAMs block M1 to M4, so the row and
-# column on M6 and M7 cross them; the repair stage's star guides use M2 to
-# M5 and would not. In run 27 the global route's guide of
-# clknet_leaf_103_clk_pipe went round g_data_bank[1] (123 um, 65.0 ps at
-# TT); with these guides the net, routed again alone, took 69.6 um and
-# 19.5 to 20.7 ps (run record *SRAM clock pins as leaves of the tree*,
-# section 9).
+# Guides of a clock leaf net routed again over the macros: the repair
+# stage's star guides (a via stack on M1 to M5 in the global-route cell of
+# each pin, rows on M2 and M4 along the driver's row, columns on M3 and M5
+# up each load's column), each M4 box given again on M6 and each M5 box
+# on M7, with the vias between. The SRAMs block M1 to M4, so the rows and
+# columns on M6 and M7 cross them; the star guides alone would not. In
+# run 27 the global route's guide of clknet_leaf_103_clk_pipe went round
+# g_data_bank[1] (123 um, 65.0 ps at TT); with guides over the macro on M4
+# to M7 the net, routed again alone, took 69.6 um and 19.5 to 20.7 ps
+# (run record *SRAM clock pins as leaves of the tree*, section 9).
 proc clock_leaf_guides {net} {
-  set block [ord::get_db_block]
-  set tech  [ord::get_db_tech]
-  set grid  [$block getGCellGrid]
-  set xs    [$grid getGridX]
-  set ys    [$grid getGridY]
-  set die   [$block getDieArea]
-  lappend xs [$die xMax]
-  lappend ys [$die yMax]
-  set cell {{coordinates value} {
-    expr {max(0, min([llength $coordinates] - 2, [lsearch -integer -sorted -bisect $coordinates $value]))}
-  }}
-  set span {{xs ys c0 r0 c1 r1} {
-    list [lindex $xs [expr {min($c0, $c1)}]] [lindex $ys [expr {min($r0, $r1)}]] \
-      [lindex $xs [expr {max($c0, $c1) + 1}]] [lindex $ys [expr {max($r0, $r1) + 1}]]
-  }}
-  set driver {}
-  set loads  {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    set point [list [apply $cell $xs [expr {([$box xMin] + [$box xMax]) / 2}]] \
-      [apply $cell $ys [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    if {[$iterm isOutputSignal]} {
-      set driver $point
-    } else {
-      lappend loads $point
-    }
-  }
-  if {$driver eq "" || [llength $loads] == 0} {
-    error "clock leaf net [$net getName] has no driver or no load for its guides"
-  }
-  lassign $driver dc dr
-  set guides {}
-  foreach point [concat [list $driver] $loads] {
-    lassign $point c r
-    set box [apply $span $xs $ys $c $r $c $r]
-    lappend guides [list M1 M2 $box 1] [list M2 M3 $box 0] [list M3 M4 $box 0] [list M4 M5 $box 0] [list M5 M6 $box 0] [list M6 M6 $box 0]
-    if {$point eq $driver} {
+  set tech [ord::get_db_tech]
+  star_guides $net
+  set upper [dict create M4 {{M5 M6} {M6 M6}} M5 {{M6 M7} {M7 M7}}]
+  set added {}
+  foreach guide [$net getGuides] {
+    set name [[$guide getLayer] getName]
+    if {![dict exists $upper $name]} {
       continue
     }
-    set corner [apply $span $xs $ys $c $dr $c $dr]
-    lappend guides [list M4 M5 $corner 0] [list M5 M6 $corner 0] [list M6 M7 $corner 0]
-    set row    [apply $span $xs $ys $dc $dr $c $dr]
-    set column [apply $span $xs $ys $c $dr $c $r]
-    lappend guides [list M4 M4 $row 0] [list M6 M6 $row 0] [list M5 M5 $column 0] [list M7 M7 $column 0]
+    set box [$guide getBox]
+    foreach pair [dict get $upper $name] {
+      lappend added [list {*}$pair [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
   }
-  $net clearGuides
-  foreach guide [lsort -unique $guides] {
-    lassign $guide layer via_layer box connected
-    set made [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] [odb::new_Rect {*}$box] 0]
-    $made setIsConnectedToTerm $connected
+  foreach guide [lsort -unique $added] {
+    lassign $guide layer via_layer box
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] [odb::new_Rect {*}$box] 0
   }
 }
 
