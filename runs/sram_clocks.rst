@@ -411,11 +411,12 @@ has its other net routed again, with every other net held as in the
 first pass. On a copy of run 27's keep-out database the first pass
 repeated run 27's (9 trunk nets, ``u_line_cam.clk_line[27]`` given back)
 and the second pass chose ``clknet_leaf_10_clk_cam``. The router refused
-that net in all three tries: with its guides from the global route's
+that net in all four tries: with its guides from the global route's
 guide file, with the guides that the route stage's trunk step wrote for
 it (``6_route_trunk_guides.tcl``; the net is one of the trunks that step
-routed again in a batch of its own), and with those guides given M1 boxes
-over each pin. Each time it found no guide over the clock pins of two
+routed again in a batch of its own), with those guides given M1 boxes
+over each pin, and with M1 and M2 boxes grown by one global-route cell
+round each pin. Each time it found no guide over the clock pins of two
 clock gates (``u_line_cam.g_line[18]`` and ``g_line[23]``, DRT-0215) and
 stopped (DRT-0218, guide not connected). The change is not applied to
 the flow; why the guides do not reach those two pins with every signal
@@ -447,8 +448,13 @@ router ended with 0 violations and 69.6 um of wire (M5 27.8, M6 13.8, M4
 13.4, M7 11.9, M3 1.9, M2 0.6 um), crossing the macro on M6. On that
 database's extraction the net's four register clock pins see 19.5 to 20.7
 ps at TT, and the two far pins' clock arrives at 280.0 ps at TT and 373.0
-ps at SS, 18.8 and 19.8 ps earlier. The skew check and sign-off were not
-run on the probe's database.
+ps at SS, 18.8 and 19.8 ps earlier. With the keep-out stage's guides
+instead (``GUIDES=stage``, commit 8a493bb: the repair stage's star guides
+with each M4 box again on M6 and each M5 box on M7), the same probe ended
+with 0 violations and 69.7 um (M5 18.2, M3 14.8, M4 12.7, M6 12.5, M7
+9.3, M2 2.2 um); the four register clock pins see 19.9 to 21.7 ps at TT,
+and the two far pins are clocked at 280.3 ps at TT and 373.3 ps at SS.
+The skew check and sign-off were not run on either probe's database.
 
 The flow's stages reported clock slew at SS only. Commit cb38b29 adds a
 clock slew scan at TT to the keep-out stage (``flow/clock_slew_scan.tcl``,

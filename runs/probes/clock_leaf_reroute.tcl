@@ -4,7 +4,7 @@
 # ============================================================================
 # Run from the repository's top, in the flow's environment (FLOW_HOME,
 # PLATFORM_DIR, DESIGN, THREADS), with BUILD a scratch folder:
-#   INPUT=<routed database> NET=<leaf net> BUILD=<scratch> \
+#   INPUT=<routed database> NET=<leaf net> BUILD=<scratch> [GUIDES=stage] \
 #     openroad -exit -no_init -threads 6 runs/probes/clock_leaf_reroute.tcl
 # Guides: a via stack M1 to M6 in each pin's global-route cell, and from
 # the driver to each load a row on M4 and M6 along the driver's row and a
@@ -24,6 +24,19 @@ apply_clock_layers
 set target [$block findNet $::env(NET)]
 if {$target eq "NULL"} {
   error "net $::env(NET) is not in $::env(INPUT)"
+}
+# GUIDES=stage: the keep-out stage's clock_leaf_guides instead of the
+# probe's own guides below
+if {[info exists ::env(GUIDES)] && $::env(GUIDES) eq "stage"} {
+  set channel [open flow/route_keepout.tcl]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nproc source_proc .*?\n\}\n} $text loader]} {
+    error "procedure source_proc not found in flow/route_keepout.tcl"
+  }
+  eval $loader
+  source_proc flow/route_repair.tcl star_guides
+  source_proc flow/route_keepout.tcl clock_leaf_guides
 }
 set grid [$block getGCellGrid]
 set xs   [$grid getGridX]
@@ -65,10 +78,14 @@ foreach point [concat [list $driver] $loads] {
     [list M5 M5 [span $c $dr $c $r] 0] [list M7 M7 [span $c $dr $c $r] 0]
 }
 $target clearGuides
-foreach guide [lsort -unique $guides] {
-  lassign $guide layer via_layer box connected
-  set made [odb::dbGuide_create $target [$tech findLayer $layer] [$tech findLayer $via_layer] [odb::new_Rect {*}$box] 0]
-  $made setIsConnectedToTerm $connected
+if {[info commands clock_leaf_guides] ne ""} {
+  clock_leaf_guides $target
+} else {
+  foreach guide [lsort -unique $guides] {
+    lassign $guide layer via_layer box connected
+    set made [odb::dbGuide_create $target [$tech findLayer $layer] [$tech findLayer $via_layer] [odb::new_Rect {*}$box] 0]
+    $made setIsConnectedToTerm $connected
+  }
 }
 # Every other net held as a special net with its wire and patches
 set held    {}
