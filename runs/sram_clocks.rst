@@ -454,7 +454,10 @@ with each M4 box again on M6 and each M5 box on M7), the same probe ended
 with 0 violations and 69.7 um (M5 18.2, M3 14.8, M4 12.7, M6 12.5, M7
 9.3, M2 2.2 um); the four register clock pins see 19.9 to 21.7 ps at TT,
 and the two far pins are clocked at 280.3 ps at TT and 373.3 ps at SS.
-The skew check and sign-off were not run on either probe's database.
+The skew check (``scripts/clock_skew.tcl``) on that second probe's
+database, which has no ECO stage: 71.3 ps at SS over all 9,993 leaves
+(307.1 to 378.4 ps) and 50.7 ps at FF, PASS. Sign-off was not run on
+either probe's database.
 
 The flow's stages reported clock slew at SS only. Commit cb38b29 adds a
 clock slew scan at TT to the keep-out stage (``flow/clock_slew_scan.tcl``,
