@@ -411,12 +411,13 @@ has its other net routed again, with every other net held as in the
 first pass. On a copy of run 27's keep-out database the first pass
 repeated run 27's (9 trunk nets, ``u_line_cam.clk_line[27]`` given back)
 and the second pass chose ``clknet_leaf_10_clk_cam``. The router refused
-that net in all four tries: with its guides from the global route's
+that net in all five tries: with its guides from the global route's
 guide file, with the guides that the route stage's trunk step wrote for
 it (``6_route_trunk_guides.tcl``; the net is one of the trunks that step
 routed again in a batch of its own), with those guides given M1 boxes
-over each pin, and with M1 and M2 boxes grown by one global-route cell
-round each pin. Each time it found no guide over the clock pins of two
+over each pin, with M1 and M2 boxes grown by one global-route cell
+round each pin, and with that and the other trunks held without their
+grown shapes in the second pass (the patch holds the fourth try). Each time it found no guide over the clock pins of two
 clock gates (``u_line_cam.g_line[18]`` and ``g_line[23]``, DRT-0215) and
 stopped (DRT-0218, guide not connected). The change is not applied to
 the flow; why the guides do not reach those two pins with every signal
