@@ -165,7 +165,8 @@ Closed:
 Open:
 
 - **"Skew within 80 ps" is missed by release 1.1** (98.0 ps at SS over all
-  leaves). The mended tree meets it on run 27's final database (71.3 ps at
+  leaves), listed in `signoff/pending` under the skew check's key
+  `clock_skew`. The mended tree meets it on run 27's final database (71.3 ps at
   SS, 55.6 ps at FF), but no database with the mend has passed sign-off:
   run 27 misses `routing` and `drc` at one clock trunk pair that the mend
   stage leaves, `clocks` on clock slew at TT (65.0 ps on one leaf net),
