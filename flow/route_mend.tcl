@@ -16,7 +16,11 @@
 #             (the other trunks with their M2 to M4 shapes grown by the
 #             keep-out stage's margins). A new wire stands only if it stays
 #             inside its access window, is named in no violation and is in
-#             no such pair; otherwise the net gets its old wire back.
+#             no such pair; otherwise the net gets its old wire back. A
+#             pair left whose close shape is a patch (a via landing
+#             extended to the minimum area) has that patch mirrored about
+#             its via landing, kept only if the pair goes, no new pair
+#             comes and the net stays inside its access window.
 #             Writes 6_mend.odb (a copy of 6_keepout.odb if nothing is
 #             found) and the names with new wires in 6_mend_trunks.txt.
 #  - signals: the signal nets within spacing plus margin of the new trunk
@@ -371,6 +375,145 @@ proc give_back {net} {
   [dict get $::old_wires [$net getName]] attach $net
 }
 
+# A net's wire written again with the patch on the given layer and box
+# mirrored about the point that it follows, along the layer's direction:
+# the router extends a via landing short of the minimum area to one side,
+# and the other side may be clear. Returns the mirrored box {name x0 y0 x1
+# y1}, or an empty list if the wire has no such patch.
+proc mirror_patch {net name box} {
+  set wire [$net getWire]
+  set operations [wire_operations $wire]
+  set horizontal [expr {[[[ord::get_db_tech] findLayer $name] getDirection] eq "HORIZONTAL"}]
+  set layer ""
+  set found -1
+  set index 0
+  foreach operation $operations {
+    switch -- [lindex $operation 0] {
+      path {
+        set layer [[lindex $operation 1] getName]
+      }
+      point - point_ext {
+        lassign [lrange $operation 1 2] x y
+      }
+      rect {
+        lassign [lrange $operation 1 4] dx0 dy0 dx1 dy1
+        set rect [list [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] \
+          [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}]]
+        if {$layer eq $name && $rect eq $box} {
+          if {$found >= 0} {
+            error "net [$net getName]: two patches at $name $box"
+          }
+          set found $index
+          set mirrored [expr {$horizontal ? [list [expr {-$dx1}] $dy0 [expr {-$dx0}] $dy1] : [list $dx0 [expr {-$dy1}] $dx1 [expr {-$dy0}]]}]
+          lassign $mirrored mx0 my0 mx1 my1
+          set result [list $name [expr {$x + min($mx0, $mx1)}] [expr {$y + min($my0, $my1)}] \
+            [expr {$x + max($mx0, $mx1)}] [expr {$y + max($my0, $my1)}]]
+        }
+      }
+    }
+    incr index
+  }
+  if {$found < 0} {
+    return {}
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set count [llength $operations]
+  for {set index 0} {$index < $count} {incr index} {
+    set operation [lindex $operations $index]
+    switch -- [lindex $operation 0] {
+      path {
+        set next [lindex $operations [expr {$index + 1}]]
+        if {[lindex $next 0] eq "rule"} {
+          $encoder newPath [lindex $operation 1] [lindex $operation 2] [lindex $next 1]
+          incr index
+        } else {
+          $encoder newPath [lindex $operation 1] [lindex $operation 2]
+        }
+      }
+      point     { $encoder addPoint [lindex $operation 1] [lindex $operation 2] }
+      point_ext { $encoder addPoint [lindex $operation 1] [lindex $operation 2] [lindex $operation 3] }
+      via       { $encoder addVia [lindex $operation 1] }
+      tech_via  { $encoder addTechVia [lindex $operation 1] }
+      rect      {
+        if {$index == $found} {
+          $encoder addRect {*}$mirrored
+        } else {
+          $encoder addRect {*}[lrange $operation 1 4]
+        }
+      }
+      iterm     { $encoder addITerm [lindex $operation 1] }
+      bterm     { $encoder addBTerm [lindex $operation 1] }
+      rule      { error "net [$net getName]: a rule that follows no path" }
+    }
+  }
+  $encoder end
+  # The wire read back must be the old one with that patch alone changed
+  set after [wire_operations [$net getWire]]
+  if {[llength $after] != $count} {
+    error "net [$net getName]: the wire with its patch mirrored has [llength $after] operations, not $count"
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set old [lindex $operations $index]
+    set new [lindex $after $index]
+    if {$index == $found} {
+      if {$new ne [list rect {*}$mirrored]} {
+        error "net [$net getName]: the mirrored patch reads $new"
+      }
+    } elseif {$old ne $new} {
+      error "net [$net getName]: operation $index of the wire with its patch mirrored differs ($old, $new)"
+    }
+  }
+  return $result
+}
+
+# Pairs left within spacing plus margin whose close shape on one side is
+# a patch: the patch is mirrored about its via landing if that takes the
+# pair away, brings the net into no new pair and keeps it inside its pins'
+# access window; otherwise it is mirrored back. Returns the nets changed,
+# each with a line for the report.
+proc mirror_pair_patches {trunks} {
+  set pairs [close_trunk_pairs $trunks]
+  set changed {}
+  dict for {key hit} $pairs {
+    lassign $key a b
+    lassign $hit who gap run name x0 y0 x1 y1 tx0 ty0 tx1 ty1
+    foreach {net box other} [list $a [list $x0 $y0 $x1 $y1] $b $b [list $tx0 $ty0 $tx1 $ty1] $a] {
+      set mirrored [mirror_patch $net $name $box]
+      if {[llength $mirrored] == 0} {
+        continue
+      }
+      set after [close_trunk_pairs $trunks]
+      set reasons {}
+      if {[dict exists $after $key]} {
+        lappend reasons "the pair is still within spacing plus margin"
+      }
+      dict for {new_key new_hit} $after {
+        if {$net in $new_key && ![dict exists $pairs $new_key]} {
+          lappend reasons "a new pair with [[lindex [lsearch -all -inline -not -exact $new_key $net] 0] getName]"
+        }
+      }
+      if {[off_window $net $::access_window]} {
+        lappend reasons "a shape outside its pins' access window"
+      }
+      set where [format "%s %.3f %.3f %.3f %.3f um" $name {*}[lmap v $box {expr {$v / 1000.0}}]]
+      set to [format "%.3f %.3f %.3f %.3f um" {*}[lmap v [lrange $mirrored 1 4] {expr {$v / 1000.0}}]]
+      if {[llength $reasons] == 0} {
+        lappend changed $net "mend: patch of trunk net [$net getName] at $where, within spacing plus margin of [$other getName], mirrored about its via landing to $to"
+        set pairs $after
+        break
+      }
+      # Mirrored back: the mirrored box is the patch now
+      lassign $mirrored - mx0 my0 mx1 my1
+      if {[mirror_patch $net $name [list $mx0 $my0 $mx1 $my1]] ne [list $name {*}$box]} {
+        error "net [$net getName]: the patch at $where was not mirrored back"
+      }
+      utl::info FLW 97 "Mend: patch of trunk net [$net getName] at $where left as it was: mirrored to $to, [join $reasons {, }]."
+    }
+  }
+  return $changed
+}
+
 # ----------------------------------------------------------------------------
 # Trunk session
 # ----------------------------------------------------------------------------
@@ -586,13 +729,25 @@ if {$round eq "trunks" || $round eq "list"} {
   foreach net $kept {
     odb::dbWire_destroy [dict get $old_wires [$net getName]]
   }
+  # A pair left, as in run 27 (u_line_cam.clk_line[27], given back its old
+  # wire, 12 nm end to end on M4 from clknet_leaf_10_clk_cam, whose via
+  # landing the router had extended by a patch towards it), may be taken
+  # away by mirroring that patch. A net so changed is listed with the nets
+  # given new wires, so that the signal session clears its neighbours and
+  # the check session judges it.
+  set mirrored {}
+  foreach {net line} [mirror_pair_patches $trunks] {
+    puts $report $line
+    utl::info FLW 98 $line
+    lappend mirrored $net
+  }
   set channel [open $trunk_file w]
-  foreach net $kept {
+  foreach net [concat $kept [lmap net $mirrored {expr {$net in $kept ? [continue] : $net}}]] {
     puts $channel [$net getName]
   }
   close $channel
   set left_pairs [dict size [close_trunk_pairs $trunks]]
-  puts $report "mend trunks: [llength $chosen] trunk nets routed again, [llength $held] other nets held and given back unchanged, $left violations in the router's report; new wires kept on [llength $kept] ([join [lmap net $kept {$net getName}] {, }]); old wires given back to [llength $restored] ([join $restored {; }]); $left_pairs trunk pairs left within spacing plus margin ([expr {[clock seconds] - $started}] s)"
+  puts $report "mend trunks: [llength $chosen] trunk nets routed again, [llength $held] other nets held and given back unchanged, $left violations in the router's report; new wires kept on [llength $kept] ([join [lmap net $kept {$net getName}] {, }]); old wires given back to [llength $restored] ([join $restored {; }]); patches mirrored on [llength $mirrored] ([join [lmap net $mirrored {$net getName}] {, }]); $left_pairs trunk pairs left within spacing plus margin ([expr {[clock seconds] - $started}] s)"
   foreach line $restored {
     utl::warn FLW 94 "Mend: old wire given back to $line."
   }

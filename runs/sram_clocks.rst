@@ -471,3 +471,52 @@ and nothing else over 57 ps (next: 56.5 ps on
 folder, selected that net with 1,794 signal nets and routed; it was
 stopped with the session before its end, so the stage's result on that
 net is not measured.
+
+10. The trunk pair left by the mend stage, read again
+=====================================================
+
+The router's report of run 27's mend trunk session names one violation
+for ``u_line_cam.clk_line[27]``'s new wire: a short on M4 with the signal
+net ``net9765`` (66.181 to 66.269, 58.464 to 58.488 um), which is held in
+that session. The pair itself lies at the clock gate
+``u_line_cam.g_line[27].u_gate_line.u_icg`` (``ICGx2``), whose ``CLK``
+pin takes ``clknet_leaf_10_clk_cam`` and whose ``GCLK`` pin drives
+``clk_line[27]``. On run 27's keep-out database both nets climb from the
+gate's M1 pins to M5 through via landings on the same M4 track (y =
+58.320 um): ``clknet_leaf_10_clk_cam``'s landing under its M5 column at x
+= 66.096 um is 46 nm long and carries a patch to the minimum area that
+the router put on its east side (66.108 to 66.169 um), towards
+``clk_line[27]``'s landing at 66.181 um, 12 nm away. The M5 tracks over
+the ``GCLK`` pin (x = 66.240 to 66.480 um) carry held signal wires, so
+the net routed again has no way up inside its pins' window but the one
+it had; with the window widened from 200 nm to 250 nm
+(``clk_line[27]`` alone, in a scratch folder), the router ended on an M4
+spacing violation with the window's edge instead.
+
+The east side of the patch was not the only choice: the M4 track west of
+the landing is free (no shape from 65.500 to 66.085 um). Commit
+(this section's) makes the mend stage's trunk session mirror such a
+patch: for a pair still within spacing plus margin after the nets
+routed again are judged, a close shape that is a patch is mirrored about
+the point of its via landing, along the layer's direction, and kept only
+if the pair goes, no new pair comes and the net stays inside its pins'
+access window; the net then joins the list that the signal and check
+sessions read. On a copy of run 27's keep-out database
+(scratch folder, 4 threads, the three sessions of the stage):
+
+==================  ===================================================
+Session             Result
+==================  ===================================================
+trunks              as run 27 (9 nets routed again, 8 kept,
+                    ``clk_line[27]`` given back, 356 s); the patch of
+                    ``clknet_leaf_10_clk_cam`` mirrored to 66.047 to
+                    66.108 um (50 nm end to end from ``clk_line[27]``,
+                    where M4's end-to-end rule asks 40 nm); 0 trunk pairs
+                    left
+signals             19 signal nets routed again, 4 violations left (run
+                    27: 4), 341 s
+check               trunks FIXED, 0 of 367 changed by the router, 0 trunk
+                    pairs, 0 violations (566 s)
+==================  ===================================================
+
+Sign-off was not run on that database.
