@@ -495,8 +495,7 @@ spacing violation with the window's edge instead.
 
 The east side of the patch was not the only choice: the M4 track west of
 the landing is free (no shape from 65.500 to 66.085 um). Commit
-(this section's) makes the mend stage's trunk session mirror such a
-patch: for a pair still within spacing plus margin after the nets
+b3d646b makes the mend stage's trunk session mirror such a patch: for a pair still within spacing plus margin after the nets
 routed again are judged, a close shape that is a patch is mirrored about
 the point of its via landing, along the layer's direction, and kept only
 if the pair goes, no new pair comes and the net stays inside its pins'
