@@ -233,7 +233,7 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 | Command | What it does |
 |---|---|
 | `make test` | the test command that CI runs: reference model cases, then `signoff` on the lock, design, bench, coverage and mutants, the flow through placement, the early sign-off run and the floorplan check |
-| `make place`, `make cts`, `make groute`, `make route`, `make repair`, `make keepout`, `make mend`, `make eco`, `make finish` | the flow into `build/bantry_vsu/`, one OpenROAD script a stage, each saving its database; `route` routes the clock trunk nets first and then the signal nets, each detailed route in a session of its own; `repair` first splits each net whose wire takes a load past 304 ps (a buffer drives the far half of its loads), then routes again the split nets and the signal nets left in violation, in up to three rounds, with the trunk wires marked FIXED so that the router checks every rule against them; `keepout` splits each net over 304 ps at SS or FF, scans the clock pins for slew at TT (`flow/clock_slew_scan.tcl`, 57 ps), routes again every signal net within reach of a trunk's via stack on M2 to M4 and each clock leaf net over the scan with guides that cross the SRAMs on M6 and M7 with the trunks held and their shapes there grown by a keep-out margin (9 nm on M2 and M3, 24 nm on M4), and ends with a check round that routes with the trunks FIXED; `mend` routes again one trunk net of each pair whose shapes below M5 stand within spacing plus margin of each other, and each trunk with a patch outside its access window, with every other net held, keeps a new wire only if it is clean, then routes again the signal nets next to the new shapes and ends with a check round; `eco` swaps cells to SLVT for slew and setup on extracted parasitics |
+| `make place`, `make cts`, `make groute`, `make route`, `make repair`, `make keepout`, `make mend`, `make eco`, `make finish` | the flow into `build/bantry_vsu/`, one OpenROAD script a stage, each saving its database; `route` routes the clock trunk nets first and then the signal nets, each detailed route in a session of its own; `repair` first splits each net whose wire takes a load past 304 ps (a buffer drives the far half of its loads), then routes again the split nets and the signal nets left in violation, in up to three rounds, with the trunk wires marked FIXED so that the router checks every rule against them; `keepout` splits each net over 304 ps at SS or FF, scans the clock pins for slew at TT (`flow/clock_slew_scan.tcl`, 57 ps), routes again every signal net within reach of a trunk's via stack on M2 to M4 and each clock leaf net over the scan with guides that cross the SRAMs on M6 and M7 with the trunks held and their shapes there grown by a keep-out margin (9 nm on M2 and M3, 24 nm on M4), and ends with a check round that routes with the trunks FIXED; `mend` routes again one trunk net of each pair whose shapes below M5 stand within spacing plus margin of each other, and each trunk with a patch outside its access window, with every other net held, keeps a new wire only if it is clean, mirrors a patch about its via landing where that takes a pair left away, then routes again the signal nets next to the new shapes and ends with a check round; `eco` swaps cells to SLVT for slew and setup on extracted parasitics |
 | `make views`, `make check-views` | the hand-off views in `build/bantry_vsu/views/` (GDS, LEF abstract, func Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes, rules report), and their read-back check; release 1.1's abstract, Liberty models, SDC and rules report are committed in `views/` |
 | `make signoff` | the flow to GDS, then the full `signoff` run in both modes (its output in `build/signoff/full.log`) beside the views and the project's own checks (`scripts/run_checks.sh`, four at a time) |
 | `make paths`, `make top-route`, `make block-figures` | the worst paths of both modes at SS and FF (`reports/paths_*.txt`); one copy of the abstract (`views/bantry_vsu.lef`, or `TOP_LEF`) routed to from a small top die with top nets over the reserved M6 and M7 tracks; the outline, pin, supply and reserved-track figures of a database |
