@@ -1,8 +1,8 @@
 # ============================================================================
 # release.tcl : release that the hand-off views belong to
 # ============================================================================
-set release_name "release 1.1"
-set release_run  "run 24"
+set release_name "release 1.2"
+set release_run  "run 28"
 
 # Every view starts with this line in its own comment syntax, so that a
 # committed copy names the target and the run that wrote it.
