@@ -11,19 +11,18 @@ Bantry-VSU Integration Notes
 
 Bantry-VSU (``bantry_vsu``) is the compressed vector store unit of the server
 core. The chip holds one per core, 96 in all, and all copies are the same hard
-block. These notes describe release 1.1, which is run 24 of the run table:
-``make signoff THREADS=8 ROUTE_THREADS=12`` in a fresh clone of commit
-f1a317e with ``build/`` linked to an empty folder and the locked limits
-beside the clone, built in two sittings at the same commit in the same
-clone (run record *Release 1.1*, section 1). Its sign-off gave SIGNOFF PASS
-in modes ``func`` and ``shift`` at 900 MHz with the three product rules
-held. It misses the specification's clock skew of 80 ps over the leaves of
-the ``clk`` tree: the SRAM clock pins arrive after the latest register, and
-the spread over all leaves is 98.0 ps at SS (section 5.2). Its views
-are committed in ``views/`` at commit a2be525, on which ``signoff run
---release`` with that build gave SIGNOFF PASS with the locked limits, the
-committed views and the sign-off record applied. Every figure below is
-from run 24 unless another run is named.
+block. These notes describe release 1.2, which is run 28 of the run table:
+``make signoff THREADS=4 ROUTE_THREADS=6`` in a clone whose build folder
+held earlier stages with the same inputs, so that make started at the
+keep-out stage; every stage's inputs have the content of commit 6374a22
+(run record *SRAM clock pins as leaves of the tree*, section 11). Its
+sign-off passed every check in modes ``func`` and ``shift`` at 900 MHz with
+the three product rules held, and the release check on the commit that
+holds its views gave SIGNOFF PASS with the locked limits, the committed views and the sign-off record applied. Over every leaf of the ``clk`` tree, registers
+and SRAM clock pins, the clock arrives within 71.5 ps at SS and 50.8 ps at
+FF, inside the specification's 80 ps (section 5.2). Its views are
+committed in ``views/`` at commit 00b9c5b. Every figure below is from run
+28 unless another run is named.
 
 The main figures of one copy, and of 96 copies where they add, are listed
 below.
@@ -32,11 +31,11 @@ below.
 Figure                     One copy                               96 copies
 =========================  =====================================  =========
 Die                        133.380 x 200.070 um, 26,685 um²       2.562 mm²
-Standard cells             77,779 and 3,756 taps, 1.2% SLVT
+Standard cells             77,151 and 3,756 taps, 2.4% SLVT
 SRAM macros                10 ``fakeregfile_64x64``               960
-Utilisation after routing  54.2% of the core
-Full-load power            88.8 mW, of which SRAMs 69.8 mW        8.52 W
-Idle standard-cell power   2.229 mW, 13.6% of 16.380 mW
+Utilisation after routing  54.0% of the core
+Full-load power            88.8 mW, of which SRAMs 69.8 mW        8.53 W
+Idle standard-cell power   2.329 mW, 14.1% of 16.499 mW
 =========================  =====================================  =========
 
 The full-load power is that of the sign-off power check, at the typical
@@ -172,7 +171,7 @@ minimum width (0.032 um) on its centre line, across the whole die. The
 block's wires on the neighbouring tracks keep only the minimum spacing to
 that width, so the core must route on these tracks at minimum width. The
 rules report (``views/rules_report.txt``) found no block shape on a
-reserved track (0 of 61,813 M6 and 0 of 39,276 M7 shapes, supply stacks
+reserved track (0 of 64,723 M6 and 0 of 40,766 M7 shapes, supply stacks
 included).
 
 Inside the outline the block uses M1 to M7 for its signals and clocks, apart
@@ -214,26 +213,25 @@ The figures are listed below, with the earliest and latest arrival.
 ============  =========  ==========================  ==========================  ==========================
 Clock         Sinks      SS                          TT                          FF
 ============  =========  ==========================  ==========================  ==========================
-``clk``       9,973      330.5 ps (305.1 to 376.0)   243.5 ps (223.8 to 282.1)   195.4 ps (178.2 to 229.5)
+``clk``       9,973      332.3 ps (306.5 to 378.1)   245.0 ps (225.0 to 283.4)   196.7 ps (179.4 to 230.3)
               registers
-``clk``       10 SRAM    391.8 ps (374.0 to 403.1)   293.8 ps (278.8 to 303.6)   238.7 ps (225.0 to 247.8)
-              read
-              clocks
-``ring_clk``  135        106.4 ps (102.2 to 116.3)   78.8 ps (75.6 to 85.9)      63.2 ps (60.4 to 68.8)
+``clk``       20 SRAM    336.3 ps (321.2 to 342.8)   252.0 ps (236.8 to 258.5)   205.2 ps (189.7 to 211.7)
+              clock
+              pins
+``ring_clk``  135        106.5 ps (101.8 to 116.4)   78.9 ps (75.1 to 85.8)      63.2 ps (60.0 to 68.7)
               registers
 ============  =========  ==========================  ==========================  ==========================
 
-The SRAM row counts the ten read clock pins; each write clock pin is on
-the net of its read clock pin. Over every leaf of the ``clk`` tree,
-registers and SRAM clock pins, the clock arrives within 98.0 ps at SS,
-79.8 ps at TT and 69.6 ps at FF: the SRAMs are clocked 61.3 ps after the
-registers' mean at SS, and the spread misses the specification's 80 ps at
-SS. Every path from a register into an SRAM needs that much more hold
-delay, and every path out of an SRAM loses it from its setup slack. The spread over the
-registers alone is 70.9 ps at SS and 51.3 ps at FF, and 14.1 ps at SS for
-``ring_clk``. The sign-off clock check gave a skew of 71.8 ps, a clock slew
-of 58.9 ps at TT against 60 ps, and a port skew of 36.6 ps at SS against
-5% of the period (55.6 ps), over 1,184 port registers of ``clk``.
+The SRAM row counts the ten read and ten write clock pins. Over every leaf
+of the ``clk`` tree, registers and SRAM clock pins, the clock arrives
+within 71.6 ps at SS, 58.4 ps at TT and 50.9 ps at FF here; the SRAM clock
+pins lie inside the registers' window at each corner, 4.0 ps after the
+registers' mean at SS. The project's skew check, on the sign-off's
+parasitics, gives 71.5 ps at SS and 50.8 ps at FF over the same 9,993
+leaves, against the specification's 80 ps, and 14.5 ps at SS for
+``ring_clk``. The sign-off clock check gave a clock slew of 55.4 ps at TT
+against 60 ps and a port skew of 36.8 ps at SS against 5% of the period
+(55.6 ps), over 1,184 port registers of ``clk``.
 
 5.3 Port budgets
 ----------------
@@ -271,18 +269,19 @@ the two arrivals moves all budgets by that amount.
 
 Every port is registered at the boundary except ``dr_ready``, which drives
 the load enable of the 610 drain output flops through a buffer tree and is
-timed against its 500 ps budget (Bantry-VSU Specification, section 9.3). The
-worst hold path at FF runs from ``dr_ready`` to the read enable of an
-SRAM, with +9.4 ps. The sign-off setup and hold slacks are listed below.
+timed against its 500 ps budget (Bantry-VSU Specification, section 9.3).
+The worst hold path at FF is inside the block, from ``u_prefix_sum`` to a
+scan input of ``u_line_cam``, with +10.6 ps (``make paths``). The sign-off
+setup and hold slacks are listed below.
 
 ======  ======  =========  ========
 Mode    Corner  Setup      Hold
 ======  ======  =========  ========
-func    SS      +7.6 ps    +21.8 ps
-func    TT      +239.0 ps  +14.6 ps
-func    FF      +313.5 ps  +9.4 ps
-shift   SS      +855.6 ps  +21.8 ps
-shift   FF      +925.3 ps  +9.4 ps
+func    SS      +12.4 ps   +22.1 ps
+func    TT      +204.3 ps  +14.8 ps
+func    FF      +287.5 ps  +10.6 ps
+shift   SS      +855.7 ps  +22.1 ps
+shift   FF      +925.6 ps  +10.6 ps
 ======  ======  =========  ========
 
 5.4 Drivers and loads
@@ -291,7 +290,7 @@ shift   FF      +925.3 ps  +9.4 ps
 All inputs, the clocks included, were timed as driven by a
 ``BUFx4_ASAP7_75t_L``, and all outputs as loaded by 4 fF. Each switching
 port has a buffer inside the block, and the worst slew was
-301.5 ps at SS, 273.7 ps at TT and 289.1 ps at FF against the Liberty
+298.9 ps at SS, 291.8 ps at TT and 302.5 ps at FF against the Liberty
 limit of 320 ps. A weaker driver
 or a larger load is outside the conditions that the block was signed off in.
 
@@ -354,8 +353,8 @@ comes from the ``shift`` mode of the sign-off (section 5.3).
 
 ``make views`` writes the views of a finished build into
 ``build/bantry_vsu/views/``, and ``make check-views`` reads them back. The
-views of run 24 that a chip team reads are committed in ``views/``. Each
-starts with a comment that names ``make views`` and run 24, and the
+views of run 28 that a chip team reads are committed in ``views/``. Each
+starts with a comment that names ``make views``, release 1.2 and run 28, and the
 sign-off's ``rebuilt`` check compares each with the one that a full build
 writes (``signoff/bantry_vsu.toml``, ``[[rebuilt]]``): files equal, Liberty
 figures within 1%. They are listed below.
@@ -363,12 +362,12 @@ figures within 1%. They are listed below.
 =============================  ================================================  ============
 File in ``views/``             Content                                           Size (bytes)
 =============================  ================================================  ============
-``bantry_vsu.lef``             Abstract (``make views``)                           2,305,152
-``bantry_vsu_func_ss.lib``     Timing model of mode ``func`` at SS                 1,015,489
-``bantry_vsu_func_tt.lib``     Timing model of mode ``func`` at TT                 1,013,915
-``bantry_vsu_func_ff.lib``     Timing model of mode ``func`` at FF                 1,012,328
-``bantry_vsu_func.sdc``        Constraints of mode ``func``                          500,034
-``bantry_vsu_shift.sdc``       Constraints of mode ``shift``                       1,791,726
+``bantry_vsu.lef``             Abstract (``make views``)                           2,440,205
+``bantry_vsu_func_ss.lib``     Timing model of mode ``func`` at SS                 1,015,628
+``bantry_vsu_func_tt.lib``     Timing model of mode ``func`` at TT                 1,014,064
+``bantry_vsu_func_ff.lib``     Timing model of mode ``func`` at FF                 1,012,456
+``bantry_vsu_func.sdc``        Constraints of mode ``func``                          488,238
+``bantry_vsu_shift.sdc``       Constraints of mode ``shift``                       1,782,942
 ``rules_report.txt``           Report of the three product rules                         685
 =============================  ================================================  ============
 
@@ -388,16 +387,16 @@ the insertion latency of section 5.2.
 The GDS, the SPEF and the two routed netlists are not committed: the
 product's requirements keep netlists and layouts out of the repository.
 ``make signoff`` (or ``make views`` on a finished build) writes them into
-``build/bantry_vsu/views/``. The files of run 24 are listed below with
+``build/bantry_vsu/views/``. The files of run 28 are listed below with
 their SHA-256 sums, so that a rebuild can be compared with them.
 
 ======================  ============  ================================================================
 File                    Size (bytes)  SHA-256
 ======================  ============  ================================================================
-``bantry_vsu.gds``       145,430,826  cdf1e79e8b8e2a055ca5e66a2a1d715ad6c1d4aaf02d14603581b20b7b6480a4
-``bantry_vsu.spef``      172,091,594  f442a257382756bd071d590757c8b1388eabd4a5ad8bfc1f8fd3f862ad758c94
-``bantry_vsu.v``           9,260,849  91c456073230afdb41e63bde422f688941e454a096e3a98ac632ed043debfa19
-``bantry_vsu_pg.v``       11,594,561  6ffd809f3a4ace3d23fce9397e7ba6752858d2196cd19e6a7d14fd4987896cf3
+``bantry_vsu.gds``       145,729,570  62dee63ed5702ed5891c7ff953b91a5671887a6c50e154c5cade5428d120fc29
+``bantry_vsu.spef``      172,339,603  74745fdd1b0e56fd3b54d541f849c11dff76c9b959061243c7b4fac1b4660ccf
+``bantry_vsu.v``           9,211,332  c1f79cedccd70bbbb7af719a761ee1c119b059259dc6d0de7ef57fc2bc366746
+``bantry_vsu_pg.v``       11,526,204  d2ffb2dbecd759de1914d2b90086a8619f59e6e64104ed7ef15a7e130c8be251
 ======================  ============  ================================================================
 
 The SRAMs have no layout in the kit, and the sign-off takes them as their
@@ -434,7 +433,7 @@ obstructions for spacing. It passes when every net is routed and the
 detailed router reports no violation, and fails on an error, a missing
 file or an unrouted net.
 
-On the committed abstract of run 24 it gave:
+On run 28's abstract, the one committed, it gave:
 
 ::
 
@@ -474,7 +473,7 @@ SRAM timing           ``fakeregfile_64x64`` has typical views only,       Setup 
                       to cover SS and FF                                  the views
 SRAM power            The model's power on the workload plus 2 mW per     Full-load power, the SRAM share and the IR drop
                       instance (section 3.2)                              of section 3.2
-DRC                   The kit's deck ran on 59 of the die's 294           DRC result of run 24
+DRC                   The kit's deck ran on 59 of the die's 294           DRC result of run 28
                       windows
 Activity              Zero-delay simulation of the workload, so no        Power, idle ratio and IR drop
                       glitch power
@@ -501,20 +500,22 @@ The following were not checked by any run:
 10.3 Known weaknesses
 ---------------------
 
-The following are known and not fixed in release 1.1:
+The following are known and not fixed in release 1.2:
 
-- The setup margin is +7.6 ps at SS. The worst path runs from
+- The setup margin is +12.4 ps at SS. The worst path runs from
   ``u_prefix_sum`` to a line register of ``u_line_cam`` through 18 logic
-  levels and loses 70.9 ps to clock skew, and all of the 100 worst setup
-  endpoints are in ``u_line_cam`` (run record *Release 1.1*, section 8).
-- The worst hold path at FF, ``dr_ready`` to an SRAM's read enable, has
-  +9.4 ps with the 500 ps budget and 0 ps minimum external delay of
-  section 5.3. A ``dr_ready`` that changes sooner after the edge at the
-  block's registers than that minimum delay allows breaks it.
+  levels and loses 67.7 ps to clock skew after CRPR, and 97 of the 100
+  worst setup endpoints are in ``u_line_cam`` (``make paths``).
+- ``dr_ready`` drives the drain output flops' load enable and an SRAM
+  read enable inside the block with a minimum external delay of 0 ps
+  (section 5.3). A ``dr_ready`` that changes sooner after the edge at the
+  block's registers than that minimum delay allows is outside the
+  conditions of the sign-off.
 - A rebuild may turn a few cells differently after placement, so it need
   not give these views byte for byte; the sign-off's ``rebuilt`` check
   shows it.
-- Three pairs of clock trunk nets stay within spacing plus margin of each
-  other below M5 (``u_line_cam.clk_line[41]``, ``delaynet_3_clk``,
-  ``clknet_1_0__leaf_clk_check``); the sign-off reports none of them.
+- One pair of clock trunk nets stays within spacing plus margin of each
+  other below M5 (``clknet_0_u_line_cam.clk_line[41]`` and
+  ``u_line_cam.clk_line[41]``, 25.6 nm apart on M4 with no parallel run);
+  the sign-off's routing and DRC checks report nothing there.
 - The IR drop of section 3.2 leaves the core's grid about 0.2 mV.

@@ -36,6 +36,7 @@ Run  Commit   Stage   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  
 25   5eb7167  route   −39.5     −2,097    +9.4       0         35   —           SRAM clock pins as leaves
 26   67e54cb  route   −39.5     −2,097    +7.7       0         35   —           SRAM clock pins as leaves
 27   09c59c9  final   +16.5     0         +10.5      0         5    —           SRAM clock pins as leaves
+28   6374a22  final   +12.4     0         +10.6      0         0    —           SRAM clock pins as leaves
 ===  =======  ======  ========  ========  =========  ========  ===  ==========  ============================
 
 Area is the cell area with the macros (2,341 um2) and, after placement, the
@@ -95,4 +96,11 @@ SRAM clock nets renamed, through repair, keep-out, mend, ECO (09c59c9)
 and finish to sign-off, in a folder of its own; it is not a clean
 checkout. Its row gives the sign-off's slacks, and its DRC column the
 sign-off routing check's violations (5, at one trunk pair); the sign-off
-also fails clock slew at TT (65.0 ps).
+also fails clock slew at TT (65.0 ps). Run 28, the release run of release 1.2, is
+``make signoff`` in run 26's clone and build folder, started at 218f7a8
+and pulled to 6374a22 during its keep-out stage; make's content stamps
+reused run 25's and 26's stages up to repair, so it is not a build from a
+clean checkout. Its sign-off passed every check but ``rebuilt`` (views
+not yet written), with every own check passing on the same database;
+its views are committed at 00b9c5b, and the release check is in its
+record.

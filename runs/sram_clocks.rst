@@ -519,3 +519,113 @@ check               trunks FIXED, 0 of 367 changed by the router, 0 trunk
 ==================  ===================================================
 
 Sign-off was not run on that database.
+
+11. Run 28
+==========
+
+Run 28 is ``make signoff THREADS=4 ROUTE_THREADS=6`` in the clone and
+build folder of runs 25 and 26, with the locked limits beside the clone,
+started at 16:28 UTC on 2026-12-24 at commit 218f7a8. make's content
+stamps found the stages up to repair unchanged (synthesis to placement as
+built from an empty folder at efb9c2f in run 25, the clock tree at
+f75e323 and global route to repair at 67e54cb in run 26), so the command
+started at the keep-out stage from run 26's repaired database. The clone
+was pulled to b3d646b (the patch mirror of section 10) and to 6374a22
+(the views' banner) while the keep-out stage ran; the keep-out stage's
+inputs are the same at all three commits, and the mend stage onwards
+ran at 6374a22. The figures below are from the stage reports and logs.
+
+==================  ==========  ===================================================
+Stage               Wall time   Result
+==================  ==========  ===================================================
+keep-out            184 min     extraction and clock slew scan at TT: 2 clock pins
+                                over 57 ps, 64.6 ps on ``clknet_leaf_103_clk_pipe``
+                                (next 56.5 ps); slew split of 1 net; round 1
+                                stopped after 20 min on a pin without access point
+                                (``u_line_cam.g_line[61].line[31]``, pin SI);
+                                round 2 routed 1,792 nets near trunks, 2 of the
+                                split and the clock leaf net, to 4 violations
+                                (7,123 s); rounds 3 and 4 left those 4 (973 and
+                                936 s); check round with the trunks FIXED: 0 of 367
+                                trunks changed, 0 violations (609 s)
+mend                18 min      trunks: the 9 nets of run 27, 7 new wires kept,
+                                ``u_line_cam.clk_line[27]`` and ``clk_line[41]``
+                                given back; the patch of ``clknet_leaf_10_clk_cam``
+                                mirrored as in section 10; 1 pair left,
+                                ``clknet_0_u_line_cam.clk_line[41]`` and
+                                ``clk_line[41]``, 25.6 nm apart on M4 with no
+                                parallel run (mirroring its patch left the pair)
+                                (434 s); signals: 10 nets, 4 violations left
+                                (206 s); check: 0 of 367 trunks changed, 0
+                                violations (374 s)
+ECO                 4 min       964 cells swapped to SLVT for setup, none for
+                                slew, no swap undone for hold; setup +12.4 ps at
+                                SS, hold +22.1 ps at SS and +10.6 ps at FF on the
+                                stage's extraction; 76,764 standard cells, 1,849
+                                SLVT (2.4%); clock slew 62.6 ps at SS
+finish              2 min       fill, GDS
+==================  ==========  ===================================================
+
+The views (697 s), the sign-off and the own checks ran side by side from
+19:56. The sign-off (``build/signoff/full``) gave ``SIGNOFF FAIL`` on
+``rebuilt`` alone, which it read at its start, before the views were
+written, and which compares them with the committed views of release
+1.1; the other 28 checks passed, 5 not applicable:
+
+==================  ===================================================
+Check               Run 28
+==================  ===================================================
+slack               setup +12.4 ps at SS, +204.3 ps at TT, +287.5 ps at
+                    FF in ``func``, +855.7 ps at SS in ``shift``; hold
+                    +22.1 ps at SS, +14.8 ps at TT, +10.6 ps at FF, both
+                    modes
+clocks              16 of 16: clock slew 55.4 ps at TT (run 27: 65.0 ps),
+                    worst on ``u_order_check.entry_age[1][51]``; port
+                    skew 36.8 ps at SS against 55.6 ps
+routing             6 of 6: 0 violations, 0 of 77,687 nets open (run 27:
+                    5 violations at the trunk pair of section 10)
+drc                 3 of 3: 0 judged markers, the deck on 59 of 294
+                    windows
+electrical          worst slew 298.9 ps at SS, 291.8 ps at TT, 302.5 ps
+                    at FF against 320 ps
+lvs, ir, power      passed: IR 2.47% on VSS, 2.06% on VDD; 88.85 mW
+lock                2 of 2 (the locked limits beside the clone)
+==================  ===================================================
+
+The own checks on the same final database (``scripts/run_checks.sh``):
+
+==========  ======  ===================================================
+Check       Time    Result
+==========  ======  ===================================================
+outline     62 s    PASS: die 133.380 x 200.070 um, 1.500:1
+vt_share    5 s     PASS: 2.4% SLVT (1,849 of 77,151 cells)
+clock_skew  211 s   PASS: 71.5 ps at SS over 9,993 leaves
+rules       100 s   PASS: 0 of 367 trunk nets leave M5 to M7
+views       132 s   PASS: 11 views, banners of release 1.2, run 28
+scan_shift  656 s   PASS: 8 chains of 1,263 to 1,264 flops, 1,296 bits
+                    each, 0 wrong, 0 unknown
+reset_x     24 s    PASS
+power       1665 s  PASS: idle 14.1% of full load (2.329 of 16.499 mW)
+==========  ======  ===================================================
+
+
+The skew check's figures over every leaf of the ``clk`` tree, on the
+sign-off's parasitics: 71.5 ps at SS (306.5 to 378.1 ps, 9,973 register
+and 20 SRAM clock pins) and 50.8 ps at FF (179.4 to 230.3 ps); port
+registers 68.3 ps at SS and 49.3 ps at FF. ``make clock-latency`` on the
+views' SPEF gives the SRAM clock pins at 321.2 to 342.8 ps inside the
+registers' 306.5 to 378.1 ps at SS, and 58.4 ps over every leaf at TT.
+``make top-route`` on run 28's abstract passed (1,169 pins, 16 nets on
+reserved tracks, 0 violations).
+
+Release check: after the views and ``runs/signoff.csv`` of run 28 were
+committed and ``signoff/pending`` emptied (00b9c5b), ``signoff run
+signoff/bantry_vsu.toml --release --out build/signoff/release`` in the
+clone at that commit, on the same build, from 20:26 to 20:52, gave
+``SIGNOFF PASS bantry_vsu: 30 passed; not applicable: frozen, antenna,
+levels, faults``, with ``lock`` (2 of 2), ``rebuilt`` (7 of 7) and
+``record`` (22 of 22) passed and the same slacks and clock figures as
+the sign-off run.
+
+Bad-input cases on run 28's final database (``make bad-inputs``):
+started at 20:31, running when this was written; done so far, each caught by its check: ``off_outline``, ``slvt_swap``, ``clock_pin_skew``, ``sram_clock_late`` (good 71.5 ps, bad 98.9 ps at SS), ``padding_removed``, ``reserved_shape``, ``clock_m3``, ``trunk_patch``, ``wire_type_altered``.
