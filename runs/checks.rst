@@ -363,9 +363,13 @@ clock nets renamed
 Run 25's routed database as        fail, 88.5 ps       pass, 70.5 ps       FAIL, not
 built (SRAM root's wires lost)     (SRAM clocks                            caught
                                    early)
+Run 28's final database            pass, 71.5 ps       fail, 98.9 ps       PASS
+(release 1.2)
 =================================  ==================  ==================  ===============
 
 On the third database the good input already fails, with the SRAM clocks
 read early, and the four buffers bring them back inside the window; the
 case assumes SRAM clocks inside the window and is listed as not caught
-there. The whole bad-input suite was not run on these databases.
+there. The whole bad-input suite was not run on run 25's databases; its
+run on run 28's final database is in the run record *SRAM clock pins as
+leaves of the tree*, section 11.
