@@ -628,4 +628,17 @@ levels, faults``, with ``lock`` (2 of 2), ``rebuilt`` (7 of 7) and
 the sign-off run.
 
 Bad-input cases on run 28's final database (``make bad-inputs``):
-started at 20:31, running when this was written; done so far, each caught by its check: ``off_outline``, ``slvt_swap``, ``clock_pin_skew``, ``sram_clock_late`` (good 71.5 ps, bad 98.9 ps at SS), ``padding_removed``, ``reserved_shape``, ``clock_m3``, ``trunk_patch``, ``wire_type_altered``.
+from 20:31 to 21:14 in the clone, beside the release check: "every one
+of 17 bad inputs failed its check" (``off_outline``, ``slvt_swap``,
+``clock_pin_skew``, ``sram_clock_late`` with the good input at 71.5 ps and
+the bad at 98.9 ps at SS, ``padding_removed``, ``reserved_shape``,
+``clock_m3``, ``trunk_patch``, ``wire_type_altered``, ``chain_cut``,
+``reset_lost``, ``power_toggle``, ``views_bloated``, ``views_uncovered``,
+``views_unbannered``, ``pin_covered`` and ``floorplan_chain_cut`` on the
+placed database).
+
+The mend stage's patch mirror (``mirror_patch`` in
+``flow/route_mend.tcl``) writes a wire again with the same encoder loop
+as ``set_wire_type`` in ``flow/wire_type.tcl`` (nine lines alike); they
+were not joined, since ``flow/wire_type.tcl`` is an input of the route,
+repair and keep-out stages, and a change there would build them again.

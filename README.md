@@ -144,7 +144,9 @@ Closed:
   the worst paths on record (`make paths`), the integration notes written
   from run 28 (`doc/integration.rst`);
 - the project's own checks (`scripts/run_checks.sh`), each seen to fail on
-  a bad input (`tests/cases/`, `runs/checks.rst`); the skew check over all
+  a bad input (`tests/cases/`, `runs/checks.rst`); on run 28's final
+  database `make bad-inputs` gave "every one of 17 bad inputs failed its
+  check"; the skew check over all
   leaves of the tree with its case `sram_clock_late`, seen failing on run
   28's final database with the SRAM clocks made late (98.9 ps) and passing
   it as built (71.5 ps; section *Clock tree*).
@@ -156,10 +158,6 @@ Open:
   make's content stamps. A full build from a clean checkout takes longer
   than a working session on this machine and has not been made with the
   mended clock tree.
-- the bad-input cases (`make bad-inputs`) were started on run 28's final
-  database after its sign-off; until their record in run record *SRAM
-  clock pins as leaves of the tree*, section 11, is complete, the cases
-  not listed there are not run on it.
 - the mend stage leaves one pair of clock trunk nets within spacing plus
   margin on run 28 (`clknet_0_u_line_cam.clk_line[41]` and
   `u_line_cam.clk_line[41]`, 25.6 nm apart on M4 with no parallel run):
